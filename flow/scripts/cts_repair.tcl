@@ -8,6 +8,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Wire capacitance per layer and corner fitted to sign-off's extraction
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 estimate_parasitics -placement
 
 # Long clock wires
@@ -20,6 +23,10 @@ estimate_parasitics -placement
 
 # Balance
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+estimate_parasitics -placement
+
+# The packet capture flops, at pkt_clk's mean arrival
+source $::env(FLOW_SCRIPTS)/pkt_clock_delay.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max

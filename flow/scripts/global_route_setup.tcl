@@ -78,4 +78,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The repair at global route estimates wires with the capacitance per layer
+# and corner fitted to sign-off's extraction
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 source $::env(FLOW_SCRIPTS)/global_route_repair.tcl

@@ -1,0 +1,314 @@
+# ============================================================================
+# eco_repair.tcl
+# Timing and electrical repair on the routed database, and its new routes
+# ============================================================================
+# Sourced by the hook after detailed routing (route_eco.tcl), on the routed
+# database in memory, and by eco.tcl, which reads a routed database of its
+# own. It ends with the design routed again and its antenna rounds done;
+# fill cells and the database file are the caller's.
+
+# The SDC is read with the tree built, as in the tree hook, so that port
+# budgets follow the propagated clock
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set ::eco_start [clock seconds]
+
+proc step_done {step} {
+    puts "eco: $step done after [expr {[clock seconds] - $::eco_start}] s"
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# OpenRCX extracts once with the platform's rules, and each corner reads the
+# result with its capacitance scaled by ECO_CAP_SCALE, which gives the
+# extraction corners that sign-off reads (max RC at the slow corner, min RC
+# at the fast one)
+define_process_corner -ext_model_index 0 X
+
+proc read_extraction {name} {
+    set raw $::env(OBJECTS_DIR)/eco_$name.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $raw
+
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $::env(ECO_CAP_SCALE) $corner]} {
+            error "ECO_CAP_SCALE gives no capacitance scale for corner $corner"
+        }
+        set scale [dict get $::env(ECO_CAP_SCALE) $corner]
+        set spef $::env(OBJECTS_DIR)/eco_${name}_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $raw > $spef
+        if {[catch {exec grep -c -x "\\*C_UNIT $scale PF" $spef}]} {
+            error "$spef: the capacitance unit was not scaled to $scale"
+        }
+        read_spef -corner $corner $spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing and electrical summary
+# ----------------------------------------------------------------------------
+# Each summary line starts with "eco:", and the violators go to a report of
+# their own
+proc report_eco {name} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $::env(REPORTS_DIR)/eco_${name}_electrical.rpt
+    foreach corner $::env(CORNERS) {
+        foreach {check side} {setup max hold min} {
+            set ends [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            if {[llength $ends]} {
+                set worst [sta::format_time [[lindex $ends 0] slack] 3]
+            } else {
+                set worst [sta::format_time [[lindex [find_timing_paths -path_delay $side -scenes $corner \
+                    -sort_by_slack] 0] slack] 3]
+            }
+            puts "eco: $name $check $corner worst $worst ns, [llength $ends] endpoints below zero"
+        }
+    }
+    puts "eco: $name slew [sta::max_slew_violation_count] capacitance\
+        [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+    report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_${name}_hold.rpt
+    report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $::env(REPORTS_DIR)/eco_${name}_setup.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc pin_list {net} {
+    lsort [lmap iterm [$net getITerms] {
+        format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+}
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [pin_list $net]
+        }
+    }
+    return $pins
+}
+
+read_extraction input
+report_eco input
+step_done "input extraction"
+
+remove_fillers
+set cells_before [cell_states $block]
+set pins_before  [net_pins $block]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Unchanged nets keep their extracted parasitics. The resizer estimates the
+# nets that it changes from their Steiner trees, with the wire capacitance
+# fitted to sign-off's extraction (layer_rc.tcl).
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+est::set_parasitics_src placement
+global_route -start_incremental
+
+repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_eco design
+step_done "design repair"
+
+# ----------------------------------------------------------------------------
+# Drivers too weak for their routed nets
+# ----------------------------------------------------------------------------
+# A routed net beside long parallel wires carries several times the
+# capacitance of its Steiner estimate, so repair_design sees no need to
+# buffer it. Every unchanged net that still misses its slew or capacitance
+# limit gets a strong buffer beside its driver, kept from resizing until the
+# timing repair is over.
+proc missed_nets {report block pins_before} {
+    set nets [dict create]
+    set section ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
+            continue
+        }
+        if {$section eq "fanout" || ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "$report: no instance $inst_name"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        set name [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [[[$driver getInst] getMaster] isPad]
+            || ![dict exists $pins_before $name]
+            || [dict get $pins_before $name] ne [pin_list $net]} {
+            continue
+        }
+        dict set nets $name $net
+    }
+    close $file
+    return [dict values $nets]
+}
+
+set drive_buffers {}
+foreach net [missed_nets $::env(REPORTS_DIR)/eco_design_electrical.rpt $block $pins_before] {
+    set name "eco_drive_[llength $drive_buffers]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name $name
+    set_dont_touch [get_cells $name]
+    lappend drive_buffers $name
+}
+utl::info FLW 953 "[llength $drive_buffers] buffers beside weak drivers"
+report_eco drive
+
+# Removing a buffer merges the global routes of its two nets, which a routed
+# net does not have, and stops the router with GRT-0703
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_eco setup
+step_done "setup repair"
+
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach name $drive_buffers {
+    unset_dont_touch [get_cells $name]
+}
+report_eco hold
+step_done "hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move; their status is restored afterwards
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# A new cell in a full row has no site to go to while its neighbours are
+# locked (DPL-0036 on 46 buffers of run R15), so the cells within 15 um of
+# each new or resized cell are freed as well
+set window [expr {round(15.0 * $dbu)}]
+set bin    [expr {round(30.0 * $dbu)}]
+array set bins {}
+foreach inst $locked {
+    set box [$inst getBBox]
+    lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]
+        || [[$inst getMaster] isPad]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $window}]
+    set x1 [expr {[$box xMax] + $window}]
+    set y0 [expr {[$box yMin] - $window}]
+    set y1 [expr {[$box yMax] + $window}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![info exists bins($bx,$by)]} {
+                continue
+            }
+            foreach near $bins($bx,$by) {
+                if {[$near getPlacementStatus] ne "LOCKED"} {
+                    continue
+                }
+                set nbox [$near getBBox]
+                if {[$nbox xMax] >= $x0 && [$nbox xMin] <= $x1
+                    && [$nbox yMax] >= $y0 && [$nbox yMin] <= $y1} {
+                    $near setPlacementStatus PLACED
+                    incr freed
+                }
+            }
+        }
+    }
+}
+utl::info FLW 954 "$freed locked cells freed beside new and resized cells"
+
+# Should a cell still find no site, every cell is freed and legalized again
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 955 "legalization with locked cells failed ($message); every cell freed"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+step_done "legalization"
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+# The detailed router of this OpenROAD does not take up the routed wires of
+# the database reliably. A wire with an extended point comes back as a
+# diagonal segment (DRT-1010), and with R14's other wires kept, its first
+# pass ended with 657,843 violations against 21,275 when R14 was routed from
+# nothing. Every signal wire is therefore removed, and the whole design is
+# routed again from its global routes, which the incremental global route
+# has renewed for the changed nets.
+set cells_after [cell_states $block]
+set changed_cells 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        incr changed_cells
+    }
+}
+
+global_route -end_incremental
+
+set unrouted 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+utl::info FLW 952 "$changed_cells cells new, resized or moved; wires of $unrouted nets removed"
+step_done "incremental global route"
+
+# ----------------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+step_done "detailed route"
+
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+    step_done "antenna round $round"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
