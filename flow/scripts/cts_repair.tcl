@@ -16,8 +16,27 @@ estimate_parasitics -placement
 # Long clock wires
 # In run R14, 42 register clock pins hung on wires of up to 770 um from
 # their tree buffer, with slews up to 297 ps at the typical corner against
-# sign-off's 150 ps. Such wires get a buffer ahead of the balancing.
-repair_clock_nets -max_wire_length 250
+# sign-off's 150 ps. Such wires get a buffer ahead of the balancing. In run
+# R15 the buffers that repair_clock_nets chose (sg13g2_buf_2 to buf_8)
+# still left the seven worst pins at up to 307 ps at the typical corner
+# (0.53 ns at the slow one), all behind them, on the clock recovery's
+# per-stream gates; each is given the tree's own sg13g2_buf_16.
+set block [ord::get_db_block]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+repair_clock_nets -max_wire_length 200
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+utl::info FLW 975 "$upsized clock wire buffers given sg13g2_buf_16"
 detailed_placement
 estimate_parasitics -placement
 
