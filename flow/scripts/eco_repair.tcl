@@ -213,12 +213,15 @@ foreach inst $locked {
     set box [$inst getBBox]
     lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
 }
-set freed 0
+set changed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]
-        || [[$inst getMaster] isPad]} {
-        continue
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+        && ![[$inst getMaster] isPad]} {
+        lappend changed $inst
     }
+}
+set freed 0
+foreach inst $changed {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $window}]
     set x1 [expr {[$box xMax] + $window}]
@@ -243,7 +246,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 954 "$freed locked cells freed beside new and resized cells"
+utl::info FLW 954 "$freed locked cells freed beside [llength $changed] new and resized cells"
 
 # Should a cell still find no site, every cell is freed and legalized again
 if {[catch {detailed_placement} message]} {
