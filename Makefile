@@ -55,10 +55,11 @@ synth floorplan place cts grt route finish:
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# The ECO repairs the routed database of VARIANT and writes its result as
+# The flow runs the ECO in its route stage, after detailed routing
+# (flow/scripts/route_eco.tcl). This target applies the same repair once
+# more to the final database of VARIANT and writes its result as
 # 6_1_fill.odb of the variant VARIANT_eco, where the flow's final report and
-# GDS stream run on it. It is not yet a stage of make final: on R15's routed
-# database its legalization stopped with DPL-0036 (runs/runs.rst, 2.17).
+# GDS stream run on it.
 .PHONY: eco
 
 ECO_VARIANT = $(VARIANT)_eco
