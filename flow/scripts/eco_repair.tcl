@@ -249,12 +249,12 @@ foreach inst $changed {
 utl::info FLW 954 "$freed locked cells freed beside [llength $changed] new and resized cells"
 
 # Should a cell still find no site, every cell is freed and legalized again
-if {[catch {detailed_placement} message]} {
+if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
     utl::warn FLW 955 "legalization with locked cells failed ($message); every cell freed"
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    detailed_placement
+    detailed_placement -max_displacement {2000 400}
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED

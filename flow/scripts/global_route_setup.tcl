@@ -71,8 +71,11 @@ foreach macro [$block getInsts] {
 }
 utl::info FLW 941 "$count antenna cells at macro pins"
 
+# Run R19's denser channels left 31 cells without a site within the
+# default reach (240 um across, 100 rows) once the cells were added, so the
+# reach is widened; on R19's tree the largest move was then 371 um
 global_connect
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
