@@ -142,6 +142,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ============================================================================
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Antenna repair's diodes are legalized again with a wider reach should the
+# repair stop on a crowded channel (route_setup.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+
 # The ECO on the routed database runs in the hook after detailed routing and
 # its antenna rounds (route_eco.tcl, eco_repair.tcl): extraction, repair of
 # slew, capacitance, setup and hold on the extracted nets, legalization and

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+source $::env(FLOW_SCRIPTS)/route_setup.tcl
 source $::env(FLOW_SCRIPTS)/eco_repair.tcl
 
 # ----------------------------------------------------------------------------

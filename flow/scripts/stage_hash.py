@@ -31,7 +31,8 @@ STAGES = [
      ["Clock tree"], ["4_"]),
     ("grt", ["flow/scripts/global_route_setup.tcl", "flow/scripts/global_route_repair.tcl"],
      ["Global route"], ["5_1_", "route.guide", "congestion"]),
-    ("route", ["flow/scripts/route_eco.tcl", "flow/scripts/eco_repair.tcl"], ["Detailed route"], ["5_2_", "5_3_", "5_route", "maze.log"]),
+    ("route", ["flow/scripts/route_setup.tcl", "flow/scripts/route_eco.tcl",
+               "flow/scripts/eco_repair.tcl"], ["Detailed route"], ["5_2_", "5_3_", "5_route", "maze.log"]),
     ("finish", [], ["Finishing"], ["6_"]),
     ("final", ["flow/scripts/fill_metal.py", "flow/scripts/fill_activ.py", "Makefile"], [], ["7_"]),
 ]
