@@ -22,12 +22,13 @@ estimate_parasitics -placement
 # such a tree drove the bit of the elastic buffers' write data to seven
 # macros in both combs over 0.57 pF, and 345 pins missed their slew or
 # capacitance limit after it (A_DIN up to 4.58 ns against 0.6 ns). A second
-# pass repairs them, 20% inside the limits, and splits every net longer than
-# 400 um, since routing takes long nets round the macro channels (routed
-# lengths of up to three times the pins' distance in R15): on R15's
-# placement it left only the pad pins and four A_ADDR pins under 0.08 ns
-# over, for 2,660 buffers and no loss of slack.
-repair_design -verbose -slew_margin 20 -cap_margin 20 -max_wire_length 400
+# pass repairs them, 20% inside the limits: on R15's placement it left only
+# the pad pins and four A_ADDR pins under 0.08 ns over, for 248 buffers and
+# no loss of slack. Splitting every net over 400 um as well (run R19) put
+# the repeaters on the macros' edges, on nets that cross the macros, and
+# global routing no longer converged (12,232 congested cells after ten
+# rounds, against 841 in R15).
+repair_design -verbose -slew_margin 20 -cap_margin 20
 global_connect
 
 # repair_design leaves the wide select fan-outs as trees of single-strength
