@@ -146,13 +146,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # repair stop on a crowded channel (route_setup.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 
-# The ECO on the routed database runs in the hook after detailed routing and
-# its antenna rounds (route_eco.tcl, eco_repair.tcl): extraction, repair of
+# The ECO on the routed database (eco_repair.tcl): extraction, repair of
 # slew, capacitance, setup and hold on the extracted nets, legalization and
 # a second detailed route. It reads its own extraction at the corners of
 # sign-off's: capacitance scaled by 1.12 at the slow corner and 0.88 at the
-# fast one, resistance as extracted
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+# fast one, resistance as extracted. It runs as make eco on a routed
+# database. As a hook of this stage (POST_DETAIL_ROUTE_TCL = route_eco.tcl)
+# it is left out: on run R15's database (R20) its antenna rounds left 67
+# nets over their ratio, because the diodes found no site beside their gates
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 
 # Nets that the ECO buffers are estimated from Steiner trees until they are

@@ -20,15 +20,19 @@ estimate_parasitics -placement
 # R15 the buffers that repair_clock_nets chose (sg13g2_buf_2 to buf_8)
 # still left the seven worst pins at up to 307 ps at the typical corner
 # (0.53 ns at the slow one), all behind them, on the clock recovery's
-# per-stream gates; each is given the tree's own sg13g2_buf_16. The bound
-# stays at 250 um: at 200 um (run R19) the repair put 490 buffers on 188 nets.
+# per-stream gates; each is given a sg13g2_buf_8. The tree's own
+# sg13g2_buf_16 (run R21) crowded the macro channels, where these buffers
+# stand, so that global routing no longer converged (1,444 congested cells
+# after ten rounds); with sg13g2_buf_8 on the same tree, 35 (a trial in
+# OpenROAD). The bound stays at 250 um: at 200 um (run R19) the repair put
+# 490 buffers on 188 nets.
 set block [ord::get_db_block]
 set names_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
 repair_clock_nets -max_wire_length 250
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set upsized 0
 foreach inst [$block getInsts] {
     if {![dict exists $names_before [$inst getName]]
@@ -37,7 +41,7 @@ foreach inst [$block getInsts] {
         incr upsized
     }
 }
-utl::info FLW 975 "$upsized clock wire buffers given sg13g2_buf_16"
+utl::info FLW 975 "$upsized clock wire buffers given sg13g2_buf_8"
 detailed_placement
 estimate_parasitics -placement
 
