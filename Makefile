@@ -55,11 +55,11 @@ synth floorplan place cts grt route finish:
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# The flow runs the ECO in its route stage, after detailed routing
-# (flow/scripts/route_eco.tcl). This target applies the same repair once
-# more to the final database of VARIANT and writes its result as
+# The ECO repairs the routed database of VARIANT and writes its result as
 # 6_1_fill.odb of the variant VARIANT_eco, where the flow's final report and
-# GDS stream run on it.
+# GDS stream run on it; make eco-final adds the seal ring and fill. It is not
+# a stage of make final: as a hook of the route stage it was left out after
+# runs R19 to R22 (runs/runs.rst, 2.20 to 2.23).
 .PHONY: eco
 
 ECO_VARIANT = $(VARIANT)_eco
@@ -74,6 +74,10 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$<
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+
+.PHONY: eco-final
+eco-final: eco
+	test -s $(ECO_RESULTS)/7_final.gds || $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/7_final.gds
 
 # ============================================================================
 # Seal ring and fill

@@ -142,30 +142,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ============================================================================
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Antenna repair's diodes are legalized again with a wider reach should the
-# repair stop on a crowded channel (route_setup.tcl)
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
-
-# The ECO on the routed database (eco_repair.tcl): extraction, repair of
-# slew, capacitance, setup and hold on the extracted nets, legalization and
-# a second detailed route. It reads its own extraction at the corners of
-# sign-off's: capacitance scaled by 1.12 at the slow corner and 0.88 at the
-# fast one, resistance as extracted. It runs as make eco on a routed
-# database. As a hook of this stage (POST_DETAIL_ROUTE_TCL = route_eco.tcl)
-# it is left out: on run R15's database (R20) its antenna rounds left 67
-# nets over their ratio, because the diodes found no site beside their gates
-export ECO_CAP_SCALE = slow 1.12 fast 0.88
-
-# Nets that the ECO buffers are estimated from Steiner trees until they are
-# routed, and routed nets come out longer, so slew and capacitance are
-# repaired to 20% inside their limits. The route stage drops the flow's
-# slack margins, so the ECO carries its own: setup as placement's, which the
-# routed loss of the repaired nets takes, and hold as the flow's
-export ECO_SLEW_MARGIN  = 20
-export ECO_CAP_MARGIN   = 20
-export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN  = 0.05
-
 # Decap cells among the fill break Metal1 spacing once routed
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
@@ -175,3 +151,24 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Metal and Activ fill go into the streamed GDS with the seal ring, so the
 # database carries none
 export USE_FILL = 0
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The ECO on the routed database (make eco, eco.tcl and eco_repair.tcl):
+# extraction, repair of slew, capacitance, setup and hold on the extracted
+# nets, legalization, a second detailed route, antenna rounds and a diode
+# beside each gate left over its antenna ratio. It reads its own extraction
+# at the corners of sign-off's: capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, resistance as extracted
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
+
+# Nets that the ECO buffers are estimated from Steiner trees until they are
+# routed, and routed nets come out longer, so slew and capacitance are
+# repaired to 20% inside their limits. Setup is repaired with placement's
+# margin, which the routed loss of the repaired nets takes, and hold with the
+# flow's
+export ECO_SLEW_MARGIN  = 20
+export ECO_CAP_MARGIN   = 20
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN  = 0.05

@@ -2,9 +2,9 @@
 # eco.tcl
 # The ECO on a routed database of its own (make eco)
 # ============================================================================
-# The flow runs the same repair in its route stage (route_eco.tcl); this
-# script applies it once more to a routed 6_final.odb and writes the result
-# as 6_1_fill.odb of the ECO variant.
+# Reads a routed 6_final.odb, applies the repair of eco_repair.tcl and
+# writes the result as 6_1_fill.odb of the ECO variant. route_setup.tcl
+# keeps the antenna rounds going where a diode finds no site.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

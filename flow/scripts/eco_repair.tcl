@@ -2,16 +2,23 @@
 # eco_repair.tcl
 # Timing and electrical repair on the routed database, and its new routes
 # ============================================================================
-# Sourced by the hook after detailed routing (route_eco.tcl), on the routed
-# database in memory, and by eco.tcl, which reads a routed database of its
-# own. It ends with the design routed again and its antenna rounds done;
-# fill cells and the database file are the caller's.
+# Sourced by eco.tcl (make eco) on a routed database. It ends with the
+# design routed again and its antennas repaired; fill cells and the
+# database file are the caller's.
 
 # The SDC is read with the tree built, as in the tree hook, so that port
 # budgets follow the propagated clock
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Sign-off's shift mode times the packet pins into their capture flops with
+# no minimum input delay (run R15: -0.87 ns at the slow corner on 13 D
+# pins), which the flow SDC cuts from core_clk and tdm_bclk. The ECO holds
+# every packet pin to that minimum against pkt_clk, so that its hold repair
+# delays the pin at the flop. (R20 read the same minimum from a flow SDC of
+# commit 538fcfa, in which the cuts were removed.)
+set_input_delay -clock pkt_clk -min 0.0 -add_delay [get_ports {pkt_data[*] pkt_valid pkt_err pkt_sop}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -310,6 +317,22 @@ while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     detailed_route {*}$route_args
     incr round
     step_done "antenna round $round"
+}
+# A diode beside each gate still over its ratio (eco_diodes.tcl), in up to
+# three rounds
+source $::env(FLOW_SCRIPTS)/eco_diodes.tcl
+set round 0
+while {$round < 3 && [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_left.log]} {
+    global_route -start_incremental
+    set diodes [add_gate_diodes $block $::env(REPORTS_DIR)/eco_antennas_left.log]
+    utl::info FLW 956 "$diodes diodes beside gates over their antenna ratio"
+    global_connect
+    detailed_placement -max_displacement {2000 400}
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    incr round
+    step_done "gate diode round $round"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

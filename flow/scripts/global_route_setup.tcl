@@ -71,17 +71,11 @@ foreach macro [$block getInsts] {
 }
 utl::info FLW 941 "$count antenna cells at macro pins"
 
-# Run R19's denser channels left 31 cells without a site within the
-# default reach (240 um across, 100 rows) once the cells were added, so the
-# reach is widened; on R19's tree the largest move was then 371 um
 global_connect
-detailed_placement -max_displacement {2000 400}
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The repair at global route estimates wires with the capacitance per layer
-# and corner fitted to sign-off's extraction
-source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 source $::env(FLOW_SCRIPTS)/global_route_repair.tcl

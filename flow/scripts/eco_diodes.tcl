@@ -1,0 +1,55 @@
+# ============================================================================
+# eco_diodes.tcl
+# A diode beside each gate that still breaks an antenna rule
+# ============================================================================
+# After the ECO's second detailed route, repair_antennas stopped on the
+# diodes that found no site beside their gates (DPL-0036), and then none of
+# its diodes counted: run R20 kept the same 67 nets over their ratio through
+# five rounds. Here each violating gate pin gets a sg13g2_antennanp on its
+# net at the gate's own location, the detailed placer moves each to the
+# nearest free site, and the router connects them. Sourced on a routed
+# database with the fill cells removed; the caller routes afterwards.
+
+proc antenna_violations {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst term]} {
+            set pin [list $net $inst $term]
+        } elseif {[string match *(VIOLATED)* $line] && $pin ne ""} {
+            lappend pins $pin
+            set pin ""
+        }
+    }
+    close $file
+    return $pins
+}
+
+proc add_gate_diodes {block report} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    set index 0
+    foreach item [antenna_violations $report] {
+        lassign $item net_name inst_name term
+        set net  [$block findNet $net_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "eco_diodes: $report names $net_name or $inst_name, which the database lacks"
+        }
+        while {[$block findInst "eco_diode_$index"] ne "NULL"} {
+            incr index
+        }
+        set name "eco_diode_$index"
+        set cell [odb::dbInst_create $block $diode $name]
+        [$cell findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
