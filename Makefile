@@ -70,7 +70,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	cp -f $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
+	cp -f $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.json $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$<
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

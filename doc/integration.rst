@@ -436,37 +436,25 @@ come with them.
 =============
 
 The design is not signed off. The open items of the sign-off configuration
-stand as listed below, with the figures and causes of run R14. Run R15 and the
-file signoff/pending give the present figures: setup -1.82 ns, 787 slew misses,
-the pkt_clk capture subtree 0.68 ns ahead, and the density windows closed.
+stand as listed below, with the figures and causes of run R23, the best
+routed database: release 1.0's database (run R15) after the ECO of
+``make eco`` and diodes beside the gates left over their antenna ratio. The
+file signoff/pending carries the same items.
 
-.. table:: Open items, run R14
+.. table:: Open items, run R23
 
    ============ ==========================================================================================
    Item         Figure and cause
    ============ ==========================================================================================
-   slack        func setup -1.65 ns at the slow corner on 210 of 11,941 endpoints, worst the loop's
-                register read lookup, with no setup repair at global route or after routing
-   slack        func hold -0.15 ns at the fast corner on 33 BIST compare registers behind the macro
-                read registers
-   slack        shift hold -4.05 ns at the slow corner on 26 chain heads from ``pkt_data``, which the
-                flow of R14 did not time
-   electrical   1,042 slew misses at the slow corner, worst 4.85 ns at the elastic buffers' ``A_DIN``,
-                left by the skipped repair at global route, and 3 fanout misses
-   electrical   92 capacitance misses, worst the clock inputs ``core_clk`` and ``pkt_clk`` at the
-                board's 10.24 pF, an input load that the constraints no longer set
-   clocks       the 11 ``pkt_clk`` capture registers spread 0.545 ns about their mean against 0.5 ns,
-                42 of 9,280 clock pins over 150 ps at the typical corner (worst 297 ps), and two
-                ``core_clk`` port registers 2.45 ns from the mean in shift against 1.2 ns
-   rtl          34 of 9,307 registers differ from the RTL, the top bits of both lanes' carry-save
-                accumulators, while the equivalence check passes, not yet analysed
+   slack        func and bist setup -0.79 ns at the slow corner on 27 of 21,215 endpoints, 26 of them
+                pins of the elastic buffer macros, whose clock arrives 2.0 ns ahead of the writer's
+                registers, and one the loop's register read lookup; every hold item is met
+   electrical   86 slew misses at the slow corner (9 typical, 0 fast), worst the elastic buffers'
+                ``A_WEN`` and ``A_DIN`` at 0.995 ns against 0.595 ns, and 47 capacitance misses (31, 17),
+                among them the macros' own ``A_DOUT`` pins; no fanout miss
+   clocks       the 11 ``pkt_clk`` capture registers 0.68 ns ahead of the clock's mean arrival against
+                0.5 ns, and 6 of 9,282 clock pins over 150 ps at the typical corner (worst 282 ps)
    routing      sign-off's top-layer item counts the 40 signal ports on their bond pads (TopMetal2)
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads
-   drc          30 windows of 800 um under 25% metal density on Metal1 to Metal5, over the spine and
-                below the west comb, with the finer metal fill of the present flow not in R14's GDS
    ============ ==========================================================================================
-
-The sign-off run of R14 also failed the constraint and crossing checks. Both
-have been mended since, and partial sign-off runs pass them, but no whole
-run has read the fixes yet.
