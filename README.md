@@ -11,14 +11,39 @@ die.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R15's final database
-(`6_final.odb`). Standard cells are coloured by their unit under `u_core`,
-and fill and antenna cells are hidden. Synthesis flattened the core, so a
-cell without a hierarchical name takes the unit of most of its neighbours on
-small signal nets. The 14 SRAM macros are outlined by group, the north-east
-keep-out is hatched, and the core_clk pad, its trunk and the seven unit clock
-gates are drawn in red. The tree builder moves the gates from their row under
-the pad towards their flops (runs/runs.rst, section 2.15).
+The picture was drawn by `make layout-image` from run R23's final database
+(`6_final.odb` of the variant `base_eco4`). Standard cells are coloured by
+their unit under `u_core`, and fill and antenna cells are hidden. Synthesis
+flattened the core, so a cell without a hierarchical name takes the unit of
+most of its neighbours on small signal nets. The 14 SRAM macros are outlined
+by group, the north-east keep-out is hatched, and the core_clk pad, its trunk
+and the seven unit clock gates are drawn in red. The tree builder moves the
+gates from their row under the pad towards their flops (runs/runs.rst,
+section 2.15).
+
+## State of the design
+
+The design is not signed off. The best routed database is run R23: release
+1.0's database (run R15) after the ECO of `make eco` and diodes beside the
+gates that it left over their antenna ratio (runs/runs.rst, sections 2.19
+to 2.23). Its figures come from one whole sign-off run,
+`signoff run signoff/norma_asrc.toml --out build/signoff/full -j 14 --record -D variant=base_eco4`,
+and the project's own checks (`make own-checks VARIANT=base_eco4`), both at
+commit a1b9df3, which renewed `runs/signoff.csv`. The own checks passed nine
+of nine (`check-floorplan-final` after the floorplan database was copied
+into the variant, runs/runs.rst, section 2.24). The verdict:
+
+    SIGNOFF OPEN norma_asrc (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+R23 was made in steps, not by one command: R20 ran the ECO stage of commit
+538fcfa on R15's results, and three rounds of a script with the diode
+commands of `flow/scripts/eco_diodes.tcl` followed; the seal ring and fill
+were added by the flow's targets. The committed `make eco` (commit a1b9df3)
+runs all of these steps in one go, but has not been run as a whole. Flow
+changes that aimed at the routed losses before routing (wire capacitance
+fitted to sign-off's extraction, a second repair_design after placement,
+the packet capture clock delay) left global routing unconverged in runs
+R19, R21 and R22, so the flow's stages are at release 1.0's inputs.
 
 ## Release 1.0
 
@@ -28,9 +53,13 @@ flow inputs are those of the tag (later commits change documents, the pending
 rows and add `make eco`, which is not a stage of `make final`). Run from the
 tag, `make signoff` redoes the final report and the seal ring and fill,
 because the Makefile and the `Finishing` section of `flow/config.mk` changed,
-and keeps the earlier stages where their content hashes match.
+and keeps the earlier stages where their content hashes match. At commit
+a1b9df3 and later the flow's stages have the tag's inputs again, so
+`make final` rebuilds R15's database, on which `make eco-final` makes the
+ECO variant; `runs/signoff.csv` at the tag holds R15's figures, and from
+this commit on R23's.
 
-The design is not signed off. The verdict of that run:
+The verdict of release 1.0's run:
 
     SIGNOFF FAIL norma_asrc (not signed off): 24 passed; failed: drc; open: routing, slack, clocks, electrical
 
@@ -43,62 +72,68 @@ none failing.
 
 ## Targets and results
 
-Each target against run R15 (commit a717d97 for the flow, sign-off and own
-checks on its final database, typical corner with sign-off's extracted SPEF
-for power).
+Each target against run R23, from the sign-off run and the own checks of
+commit a1b9df3 on its final database (typical corner with sign-off's
+extracted SPEF for power). Release 1.0's figures (run R15) are in
+runs/runs.rst, section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R15 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R15 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R15 | met |
-| Cells | at most 60,000 | 48,666 logic cells | sign-off `size`, R15 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85% | sign-off `mutants`, R15 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.1% | sign-off `coverage`, R15 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R15 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R15 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.4% | `check-floorplan-final`, R15 | met |
-| Setup, every mode, slow corner | at least 0 | -1.82 ns, 79 endpoints | sign-off `slack`, R15 | open |
-| Hold, every mode | at least 0 | func -0.072 ns (8 BIST compare registers); shift -0.87 ns (13 packet capture D pins) | sign-off `slack`, R15 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 787 slew, 54 capacitance, 0 fanout misses at the slow corner | sign-off `electrical`, R15 | open |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | pkt_clk 0.68 ns; shift core_clk passed | sign-off `clocks`, R15 | open |
-| Clock slew, typical corner | at most 150 ps | 7 of 9,282 pins over, worst 307 ps | sign-off `clocks`, R15 | open |
-| Static IR drop, sign-off | 1.6% at its workload | 0.45% at 33.9 mW | sign-off `ir`, R15 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.86%, VSS 0.70% at 62.5 mW | `make ir-drop`, R15 | met |
-| Idle cell power | at most 15% of full load | 10.1% of 44.2 mW | `make power`, R15 | met |
-| Partial cell power | at most 40% of full load | 35.8% | `make power`, R15 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R15 | met |
-| Flops behind clock gates | at least 95% | passed | `make check-gating-final`, R15 | met |
-| Scan shift | every chain its length | 9,272 flops in 8 chains of 295 to 1,446 | `make scan-chains`, R15 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R15 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults fail their macro alone (R14) | `make bist-netlist`, R15 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R15 | met |
-| Antenna, LVS | clean | passed, 26 of 26 | sign-off, R15 | met |
-| DRC | clean, no waiver | no marker (1,057 Pad.fR markers inside the kit's pads not counted) | sign-off `drc`, R15 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R23 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R23 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R23 | met |
+| Cells | at most 60,000 | 48,666 logic cells | sign-off `size`, R23 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85% | sign-off `mutants`, R23 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.1% | sign-off `coverage`, R23 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R23 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R23 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.4% | `check-floorplan-final`, R23 | met |
+| Setup, every mode, slow corner | at least 0 | -0.79 ns, 27 endpoints (R15: -1.82 ns, 79) | sign-off `slack`, R23 | open |
+| Hold, every mode and corner | at least 0 | met (R15: func -0.072 ns, shift -0.87 ns) | sign-off `slack`, R23 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 86 slew, 47 capacitance, 0 fanout misses at the slow corner (R15: 787, 54, 0) | sign-off `electrical`, R23 | open |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | pkt_clk 0.68 ns; shift core_clk passed | sign-off `clocks`, R23 | open |
+| Clock slew, typical corner | at most 150 ps | 6 of 9,282 pins over, worst 282 ps | sign-off `clocks`, R23 | open |
+| Static IR drop, sign-off | 1.6% at its workload | 0.45% at 34.1 mW | sign-off `ir`, R23 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.86%, VSS 0.70% at 62.9 mW | `make ir-drop`, R23 | met |
+| Idle cell power | at most 15% of full load | 10.0% of 44.5 mW | `make power`, R23 | met |
+| Partial cell power | at most 40% of full load | 35.8% | `make power`, R23 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R23 | met |
+| Flops behind clock gates | at least 95% | passed | `make check-gating-final`, R23 | met |
+| Scan shift | every chain its length | 9,272 flops in 8 chains of 295 to 1,446 | `make scan-chains`, R23 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R23 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults fail their macro alone (R14) | `make bist-netlist`, R23 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R23 | met |
+| Antenna, LVS | clean | antenna passed (R20 before the diodes: 67 nets over), LVS 26 of 26 | sign-off, R23 | met |
+| DRC | clean, no waiver | passed: 863 KLayout rules with density, GDS and database agree | sign-off `drc`, R23 | met |
 
 ## What is closed and what is open
 
-Closed: the RTL match (the lanes' constant product bits are wired), the
-metal density windows (channel fill), fanout, the shift port skew, the
-constrained and crossings items, DRC, LVS, antenna, IR drop, power, macro
-enables, gating, scan, BIST and the four-state check; the hand-off views
-(`make views`, doc/handoff.rst) built and read back on R14; the integration
-notes (doc/integration.rst); the reset tests (doc/verification.rst,
-section 5.1).
+Closed on R23: hold in every mode and corner (the ECO delays the packet
+pins at their capture flops, and the BIST compare registers), antenna (gate
+diodes after the ECO's reroute), the RTL match, the metal density windows,
+fanout, the shift port skew, the constrained and crossings items, LVS, IR
+drop, power, macro enables, gating, scan, BIST and the four-state check;
+the hand-off views (`make views`, doc/handoff.rst) built and read back on
+R14; the integration notes (doc/integration.rst); the reset tests
+(doc/verification.rst, section 5.1). CI (`make ci`) passed at commit a1b9df3
+in 12.5 minutes from a clean clone.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- routed setup (-1.82 ns) and the long-net slews (787), from weak drivers on
-  routed nets and elastic-buffer macros clocked 2 ns ahead of the writer; the
-  ECO on the routed database (`make eco`) took R14 from -1.65 to -0.57 ns
-  and 1,042 slew misses to 36, and on R15 stopped in legalization
-  (DPL-0036), so it is not yet a stage of `make final`;
-- hold on 8 BIST compare registers (-0.072 ns) and, in shift, on the packet
-  capture flops' D pins (-0.87 ns), which the flow SDC does not time;
-- the pkt_clk capture subtree, 0.68 ns ahead of the clock's mean, and 7
-  clock pins over 150 ps;
-- `top_layer`, a fault of the command (ports on their bond pads), for which
-  `make top-layer` stands in.
+- routed setup (-0.79 ns on 27 endpoints), 26 of them pins of the elastic
+  buffer macros, which are clocked 2.0 ns ahead of the writer's registers;
+- 86 slew and 47 capacitance misses at the slow corner, on macro pins and
+  long nets routed round the macro channels after the ECO's estimates;
+- the pkt_clk capture registers, 0.68 ns ahead of the clock's mean, and 6
+  clock pins over 150 ps; the delay cells of `pkt_clock_delay.tcl` brought
+  the registers within 0.08 ns of the mean on three trees, in runs that then
+  stopped at global route;
+- `top_layer`, a fault of the command (ports on their bond pads), tried
+  again with signoff 1.6d, for which `make top-layer` stands in.
+
+Not done on R23: the hand-off views (`make views`, built on R14) and the
+planted BIST faults (run on R14). `make eco` of commit a1b9df3 as a whole,
+which R23's steps stand for, has not been run.
 
 ## Tools
 
@@ -117,7 +152,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and prints the count of passed and
-failed steps. It took 15 minutes with `NUM_CORES=5` from a clean clone.
+failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
+clone at commit a1b9df3.
 Other targets:
 
 | Target | Does |
@@ -129,7 +165,8 @@ Other targets:
 | `make final` | the GDS with seal ring, metal fill and Activ fill (`7_final.gds`) |
 | `make signoff` | every stage whose inputs changed, then `signoff` and the project's own checks |
 | `make own-checks` | the project's own checks on the final results: `check-gating-final`, `check-floorplan-final`, `power`, `ir-drop`, `sram-enables`, `xcheck`, `bist-netlist`, `scan-chains`, `top-layer` |
-| `make eco` | the ECO on the routed database into the variant `base_eco` (not part of `make final`) |
+| `make eco` | the ECO on the routed database into the variant `base_eco` (not part of `make final`): extraction, repair, reroute, antenna rounds and gate diodes |
+| `make eco-final` | `make eco`, then the seal ring and fill on its GDS |
 | `make views` | the hand-off views in `build/views` after `make signoff`, each read back |
 | `make pinout` | `doc/pinout.csv` from the floorplan |
 | `make cell-count` | synthesis for LANES 2 and 3 and the cell counts |
