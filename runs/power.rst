@@ -484,3 +484,22 @@ high, the power script (run with ``--odb "" --spef ""``) still printed
   corners, and dynamic drop, were not analysed.
 - All figures are on R14's final database. The flow at this commit has
   not yet produced a final database.
+
+R23, the ECO on R15's database
+==============================
+
+``make own-checks VARIANT=base_eco4`` ran the power, drop and enable
+scripts at commit a1b9df3 on run R23's final netlist, with the SPEF of
+R23's sign-off run at the typical corner:
+
+::
+
+     full     workload   160000 to  326666 ns (20001 cycles)  cells   44.505 mW  macros   2.922 mW  pads   2.877 mW
+     partial  partial     60000 to  226666 ns (20001 cycles)  cells   15.921 mW  macros   0.270 mW  pads   0.687 mW
+     idle     idle        12000 to  137000 ns (15001 cycles)  cells    4.453 mW  macros   0.005 mW  pads   0.020 mW
+   power: PASS idle 10.0% (at most 15%), partial 35.8% (at most 40%) of full load 44.505 mW; 6_final.v, typ_1p20V_25C.spef, typ_1p20V_25C
+   ir_drop: PASS VDD 0.86%, VSS 0.70% (at most 2%) at 1.25 x full load, 62.879 mW; 6_final.odb, typ_1p20V_25C
+   sram_enables: PASS 0 misses over 3 runs and 14 macros; RTL and 6_final.v
+
+Sign-off's own power check read 34.1 mW on its workload and its drop check
+0.45% (R15: 33.9 mW, 0.45%).
