@@ -485,8 +485,8 @@ high, the power script (run with ``--odb "" --spef ""``) still printed
 - All figures are on R14's final database. The flow at this commit has
   not yet produced a final database.
 
-R23, the ECO on R15's database
-==============================
+10 R23, the ECO on R15's database
+=================================
 
 ``make own-checks VARIANT=base_eco4`` ran the power, drop and enable
 scripts at commit a1b9df3 on run R23's final netlist, with the SPEF of
