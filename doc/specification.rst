@@ -646,9 +646,10 @@ nearer the planned 30,000. The runs record keeps both counts.
 14 RTL freeze
 =============
 
-The RTL is frozen at commit f5a1d76, the last commit that changes ``rtl/``.
-The freeze fixes the die and core outline below. A later RTL change needs a
-reason from a report, a review or a failing test, and its commit names it.
+The RTL was frozen at commit f5a1d76. The freeze fixes the die and core
+outline below. A later RTL change needs a reason from a report, a review or
+a failing test, and its commit names it. Every change to ``rtl/`` after the
+freeze is listed in the table of section 14.1.
 
 .. table:: Outline fixed at RTL freeze
 
@@ -685,3 +686,18 @@ The last RTL changes before the freeze each answer a run or a review:
    Fine clock gates on the engine pipeline,  power run on the synthesized netlist (partial load     pp_engine, mac_lane, sram wrappers,
    macro read registers and register banks   49.0% of full load against 40%)                        asrc_regs
    ========================================= ====================================================== ===================================
+
+14.1 Changes after the freeze
+-----------------------------
+
+Each change to ``rtl/`` after commit f5a1d76 is listed below with the report
+that asked for it.
+
+.. table:: RTL changes after the freeze
+
+   ======== ============================================ ================================================== ========
+   Commit   Change                                       Asked for by                                       Units
+   ======== ============================================ ================================================== ========
+   64a66a5  Constant product bits of the lanes wired     sign-off RTL match of run R14: no partner for the  mac_lane
+            instead of registered                        registers that synthesis had removed
+   ======== ============================================ ================================================== ========
