@@ -187,6 +187,22 @@ clock-report:
 		RUN_LOG_NAME_STEM=clock_report CLOCK_ODB=$(ODB) CLOCK_CHAINS=$(SCAN_REPORT)
 
 # ============================================================================
+# Macro channels
+# ============================================================================
+# Tracks, nets and cells of each channel between facing macro pin edges, and
+# the load and antenna need of the diodes placed at the macro pins. The
+# parasitics are sign-off's slow-corner extraction of the same database.
+.PHONY: channel-report
+
+CHANNEL_SPEF  ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+CHANNEL_BOXES ?=
+
+channel-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/channel_report.tcl \
+		RUN_LOG_NAME_STEM=channel_report CHANNEL_ODB=$(ODB) CHANNEL_SPEF=$(abspath $(CHANNEL_SPEF)) \
+		CHANNEL_BOXES="$(CHANNEL_BOXES)" CHANNEL_SCRATCH=$(REPORTS)/channels
+
+# ============================================================================
 # Layout picture
 # ============================================================================
 .PHONY: layout-image
