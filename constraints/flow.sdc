@@ -30,13 +30,17 @@ if {[llength $scan_data]} {
 # flow times that hold, so that repair delays the scan input at the head,
 # within a setup bound of half the shift period. The core_clk and tdm_bclk
 # minimum delays are cut from the packet domain's flops, which take the
-# same pins in function. pkt_data[6] feeds a pkt_clk head, so its
-# functional capture is held to the shift minimum as well.
+# same pins in function.
+#
+# Shift mode also times every packet pin into its pkt_clk capture flop with
+# no minimum delay (run R15: -0.87 ns at the slow corner on 13 D pins). The
+# pkt_clk minimum of the packet port is therefore lowered from 1.0 to 0.0 ns,
+# so that hold repair delays each pin at its capture flops.
 if {[llength $scan_data]} {
     set core_scan_in [get_ports {pkt_data[0] pkt_data[1] pkt_data[2] pkt_data[3] pkt_data[4] pkt_data[5]}]
     set_input_delay -clock core_clk -min 0.0 -add_delay $core_scan_in
     set_input_delay -clock tdm_bclk -min 0.0 -add_delay [get_ports {pkt_data[7]}]
-    set_input_delay -clock pkt_clk  -min 0.0 -add_delay [get_ports {pkt_data[6]}]
+    set_input_delay -clock pkt_clk  -min 0.0 -add_delay [get_ports {pkt_data[*] pkt_valid pkt_err pkt_sop}]
     set_false_path -hold -from [get_clocks core_clk] -through $core_scan_in -to [get_clocks pkt_clk]
     set_false_path -hold -from [get_clocks tdm_bclk] -through [get_ports {pkt_data[7]}] -to [get_clocks pkt_clk]
 }

@@ -12,13 +12,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off's shift mode times the packet pins into their capture flops with
-# no minimum input delay (run R15: -0.87 ns at the slow corner on 13 D
-# pins), which the flow SDC cuts from core_clk and tdm_bclk. The ECO holds
-# every packet pin to that minimum against pkt_clk, so that its hold repair
-# delays the pin at the flop. (R20 read the same minimum from a flow SDC of
-# commit 538fcfa, in which the cuts were removed.)
-set_input_delay -clock pkt_clk -min 0.0 -add_delay [get_ports {pkt_data[*] pkt_valid pkt_err pkt_sop}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
