@@ -47,37 +47,29 @@ grt: cts
 route: grt
 finish: route
 
-synth floorplan place cts grt route finish:
+synth floorplan place cts grt route:
 	$(STAGE) refresh $@
 	$(ORFS) $@
 	$(STAGE) record $@
 
 # ============================================================================
-# ECO on the routed database
+# Finishing with the routed ECO
 # ============================================================================
-# The ECO repairs the routed database of VARIANT and writes its result as
-# 6_1_fill.odb of the variant VARIANT_eco, where the flow's final report and
-# GDS stream run on it; make eco-final adds the seal ring and fill. It is not
-# a stage of make final: as a hook of the route stage it was left out after
-# runs R19 to R22 (runs/runs.rst, 2.20 to 2.23).
-.PHONY: eco
+# The finish stage repairs the routed database (eco.tcl) and writes it as
+# 6_1_fill.odb, on which the flow's final report and GDS stream run. A kept
+# 6_final.gds means that the stage's inputs are unchanged, because the
+# refresh removes every result of a stale finish stage.
+FINISH_GDS = $(RESULTS)/6_final.gds
 
-ECO_VARIANT = $(VARIANT)_eco
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/norma_asrc/$(ECO_VARIANT)
-ECO_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+finish:
+	$(STAGE) refresh $@
+	test -s $(FINISH_GDS) || $(MAKE) --no-print-directory $(FINISH_GDS)
+	$(STAGE) record $@
 
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS)
-	cp -f $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.json $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$<
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
-
-.PHONY: eco-final
-eco-final: eco
-	test -s $(ECO_RESULTS)/7_final.gds || $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/7_final.gds
+$(FINISH_GDS):
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
 
 # ============================================================================
 # Seal ring and fill

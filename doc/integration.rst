@@ -437,8 +437,8 @@ come with them.
 
 The design is not signed off. The open items of the sign-off configuration
 stand as listed below, with the figures and causes of run R23, the best
-routed database: release 1.0's database (run R15) after the ECO of
-``make eco`` and diodes beside the gates left over their antenna ratio. The
+routed database: release 1.0's database (run R15) after the routed ECO and
+diodes beside the gates left over their antenna ratio. The
 file signoff/pending carries the same items.
 
 .. table:: Open items, run R23

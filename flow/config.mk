@@ -155,12 +155,12 @@ export USE_FILL = 0
 # ============================================================================
 # ECO
 # ============================================================================
-# The ECO on the routed database (make eco, eco.tcl and eco_repair.tcl):
-# extraction, repair of slew, capacitance, setup and hold on the extracted
-# nets, legalization, a second detailed route, antenna rounds and a diode
-# beside each gate left over its antenna ratio. It reads its own extraction
-# at the corners of sign-off's: capacitance scaled by 1.12 at the slow
-# corner and 0.88 at the fast one, resistance as extracted
+# The finish stage runs the ECO on the routed database (eco.tcl and
+# eco_repair.tcl): extraction, repair of slew, capacitance, setup and hold
+# on the extracted nets, legalization, a second detailed route, antenna
+# rounds and a diode beside each gate left over its antenna ratio. It reads
+# its own extraction at the corners of sign-off's: capacitance scaled by
+# 1.12 at the slow corner and 0.88 at the fast one, resistance as extracted
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 
 # Nets that the ECO buffers are estimated from Steiner trees until they are

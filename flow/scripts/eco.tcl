@@ -1,14 +1,13 @@
 # ============================================================================
 # eco.tcl
-# The ECO on a routed database of its own (make eco)
+# Routed ECO of the finish stage
 # ============================================================================
-# Reads a routed 6_final.odb, applies the repair of eco_repair.tcl and
-# writes the result as 6_1_fill.odb of the ECO variant. route_setup.tcl
-# keeps the antenna rounds going where a diode finds no site.
+# route_setup.tcl keeps the antenna rounds going where a diode finds no
+# site.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
+read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source $::env(FLOW_SCRIPTS)/route_setup.tcl

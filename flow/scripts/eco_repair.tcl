@@ -2,9 +2,9 @@
 # eco_repair.tcl
 # Timing and electrical repair on the routed database, and its new routes
 # ============================================================================
-# Sourced by eco.tcl (make eco) on a routed database. It ends with the
-# design routed again and its antennas repaired; fill cells and the
-# database file are the caller's.
+# Sourced by eco.tcl in the finish stage. It ends with the design routed
+# again and its antennas repaired; fill cells and the database file are the
+# caller's.
 
 # The SDC is read with the tree built, as in the tree hook, so that port
 # budgets follow the propagated clock
@@ -109,6 +109,8 @@ proc net_pins {block} {
 read_extraction input
 report_eco input
 step_done "input extraction"
+
+source $::env(FLOW_SCRIPTS)/eco_clocks.tcl
 
 remove_fillers
 set cells_before [cell_states $block]

@@ -30,7 +30,10 @@ STAGES = [
     ("grt", ["flow/scripts/global_route_setup.tcl", "flow/scripts/global_route_repair.tcl"],
      ["Global route"], ["5_1_", "route.guide", "congestion"]),
     ("route", [], ["Detailed route"], ["5_2_", "5_3_", "5_route", "maze.log"]),
-    ("finish", [], ["Finishing"], ["6_"]),
+    ("finish", ["flow/scripts/eco.tcl", "flow/scripts/eco_repair.tcl",
+                "flow/scripts/eco_clocks.tcl", "flow/scripts/eco_diodes.tcl",
+                "flow/scripts/route_setup.tcl", "flow/scripts/layer_rc.tcl"],
+     ["Finishing", "ECO"], ["6_", "eco_"]),
     ("final", ["flow/scripts/fill_metal.py", "flow/scripts/fill_activ.py", "Makefile"], [], ["7_"]),
 ]
 NAMES = [stage[0] for stage in STAGES]

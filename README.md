@@ -24,9 +24,9 @@ section 2.15).
 ## State of the design
 
 The design is not signed off. The best routed database is run R23: release
-1.0's database (run R15) after the ECO of `make eco` and diodes beside the
-gates that it left over their antenna ratio (runs/runs.rst, sections 2.19
-to 2.23). Its figures come from one whole sign-off run,
+1.0's database (run R15) after the routed ECO and diodes beside the gates
+that it left over their antenna ratio (runs/runs.rst, sections 2.19 to
+2.23). Its figures come from one whole sign-off run,
 `signoff run signoff/norma_asrc.toml --out build/signoff/full -j 14 --record -D variant=base_eco4`,
 and the project's own checks (`make own-checks VARIANT=base_eco4`), both at
 commit a1b9df3, which renewed `runs/signoff.csv`. The own checks passed nine
@@ -38,8 +38,9 @@ into the variant, runs/runs.rst, section 2.24). The verdict:
 R23 was made in steps, not by one command: R20 ran the ECO stage of commit
 538fcfa on R15's results, and three rounds of a script with the diode
 commands of `flow/scripts/eco_diodes.tcl` followed; the seal ring and fill
-were added by the flow's targets. The committed `make eco` (commit a1b9df3)
-runs all of these steps in one go, but has not been run as a whole. Flow
+were added by the flow's targets. The finish stage of `make final` now runs
+the ECO and the diode rounds in one go on the route stage's database; it has
+been run only with its detailed route cut to one iteration. Flow
 changes that aimed at the routed losses before routing (wire capacitance
 fitted to sign-off's extraction, a second repair_design after placement,
 the packet capture clock delay) left global routing unconverged in runs
@@ -49,15 +50,16 @@ R19, R21 and R22, so the flow's stages are at release 1.0's inputs.
 
 Release 1.0 is tagged `v1.0`. Its figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
-flow inputs are those of the tag (later commits change documents, the pending
-rows and add `make eco`, which is not a stage of `make final`). Run from the
+flow inputs are those of the tag (later commits change documents and the
+pending rows, and make the routed ECO the finish stage). Run from the
 tag, `make signoff` redoes the final report and the seal ring and fill,
 because the Makefile and the `Finishing` section of `flow/config.mk` changed,
 and keeps the earlier stages where their content hashes match. At commit
-a1b9df3 and later the flow's stages have the tag's inputs again, so
-`make final` rebuilds R15's database, on which `make eco-final` makes the
-ECO variant; `runs/signoff.csv` at the tag holds R15's figures, and from
-this commit on R23's.
+a1b9df3 the flow's stages had the tag's inputs again. The packet port's
+minimum input delay, which moved from the ECO into `constraints/flow.sdc`,
+changes the synthesis stage's hash, so `make final` now rebuilds every
+stage. `runs/signoff.csv` at the tag holds R15's figures, and from commit
+a1b9df3 on R23's.
 
 The verdict of release 1.0's run:
 
@@ -132,8 +134,8 @@ Open, each in `signoff/pending` with its figure and cause:
   again with signoff 1.6d, for which `make top-layer` stands in.
 
 Not done on R23: the hand-off views (`make views`, built on R14) and the
-planted BIST faults (run on R14). `make eco` of commit a1b9df3 as a whole,
-which R23's steps stand for, has not been run.
+planted BIST faults (run on R14). The finish stage with the ECO, which
+R23's steps stand for, has not been run as a whole at full length.
 
 ## Tools
 
@@ -161,12 +163,10 @@ Other targets:
 | `make synth` | synthesis with the flow |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and fill cells |
-| `make finish` | final report and the streamed GDS (`6_final.gds`) |
+| `make finish` | the ECO on the routed database (extraction, repair, reroute and gate diodes), the final report and the streamed GDS (`6_final.gds`) |
 | `make final` | the GDS with seal ring, metal fill and Activ fill (`7_final.gds`) |
 | `make signoff` | every stage whose inputs changed, then `signoff` and the project's own checks |
 | `make own-checks` | the project's own checks on the final results: `check-gating-final`, `check-floorplan-final`, `power`, `ir-drop`, `sram-enables`, `xcheck`, `bist-netlist`, `scan-chains`, `top-layer` |
-| `make eco` | the ECO on the routed database into the variant `base_eco` (not part of `make final`): extraction, repair, reroute, antenna rounds and gate diodes |
-| `make eco-final` | `make eco`, then the seal ring and fill on its GDS |
 | `make views` | the hand-off views in `build/views` after `make signoff`, each read back |
 | `make pinout` | `doc/pinout.csv` from the floorplan |
 | `make cell-count` | synthesis for LANES 2 and 3 and the cell counts |
