@@ -157,10 +157,10 @@ export USE_FILL = 0
 # ============================================================================
 # The finish stage runs the ECO on the routed database (eco.tcl and
 # eco_repair.tcl): extraction, repair of slew, capacitance, setup and hold
-# on the extracted nets, legalization, a second detailed route, antenna
-# rounds and a diode beside each gate left over its antenna ratio. It reads
-# its own extraction at the corners of sign-off's: capacitance scaled by
-# 1.12 at the slow corner and 0.88 at the fast one, resistance as extracted
+# on the extracted nets, legalization, a second detailed route and a diode
+# beside each gate left over its antenna ratio. It reads its own extraction
+# at the corners of sign-off's: capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, resistance as extracted
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 
 # Nets that the ECO buffers are estimated from Steiner trees until they are
@@ -172,3 +172,14 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 20
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN  = 0.05
+
+# Legalization reach of every ECO placement step, in um across and up. The
+# channel between the west column's g_ebuf[6] and g_ebuf[4] macros is full
+# of logic from x = 450 to 1100 um, so a cell added there finds its nearest
+# site at one end of that stretch, up to 330 um away (run R23). A cell that
+# would go farther stops the step, and every move over ECO_MOVE_REPORT is
+# named in the log.
+export ECO_LEGALIZE_REACH = 350 100
+export ECO_MOVE_REPORT    = 50
+
+export ECO_DIODE_ROUNDS = 3

@@ -2,15 +2,12 @@
 # eco.tcl
 # Routed ECO of the finish stage
 # ============================================================================
-# route_setup.tcl keeps the antenna rounds going where a diode finds no
-# site.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-source $::env(FLOW_SCRIPTS)/route_setup.tcl
 source $::env(FLOW_SCRIPTS)/eco_repair.tcl
 
 # ----------------------------------------------------------------------------

@@ -2,13 +2,11 @@
 # eco_diodes.tcl
 # A diode beside each gate that still breaks an antenna rule
 # ============================================================================
-# After the ECO's second detailed route, repair_antennas stopped on the
-# diodes that found no site beside their gates (DPL-0036), and then none of
-# its diodes counted: run R20 kept the same 67 nets over their ratio through
-# five rounds. Here each violating gate pin gets a sg13g2_antennanp on its
-# net at the gate's own location, the detailed placer moves each to the
-# nearest free site, and the router connects them. Sourced on a routed
-# database with the fill cells removed; the caller routes afterwards.
+# Each gate pin that check_antennas reports over its ratio gets a
+# sg13g2_antennanp on its net at the gate's own location, the detailed
+# placer moves it to the nearest free site, and the router connects it.
+# Sourced on a routed database with the fill cells removed; the caller
+# legalizes and routes afterwards.
 
 proc antenna_violations {report} {
     set pins {}
@@ -31,7 +29,7 @@ proc antenna_violations {report} {
 
 proc add_gate_diodes {block report} {
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set count 0
+    set names {}
     set index 0
     foreach item [antenna_violations $report] {
         lassign $item net_name inst_name term
@@ -49,7 +47,13 @@ proc add_gate_diodes {block report} {
         lassign [$inst getLocation] x y
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        incr count
+        lappend names $name
     }
-    return $count
+    return $names
+}
+
+proc remove_gate_diodes {block names} {
+    foreach name $names {
+        odb::dbInst_destroy [$block findInst $name]
+    }
 }

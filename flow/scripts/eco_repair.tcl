@@ -90,6 +90,38 @@ proc cell_states {block} {
     return $states
 }
 
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+    }
+    return $places
+}
+
+# Every cell that legalization moved farther than ECO_MOVE_REPORT um is
+# named, so that a long move is never silent
+proc report_moves {block before step} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit $::env(ECO_MOVE_REPORT)
+    set count 0
+    dict for {name place} $before {
+        set inst [$block findInst $name]
+        lassign $place x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {$distance > $limit} {
+            utl::warn FLW 958 [format "%s: %s (%s) moved %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" \
+                $step $name [[$inst getMaster] getName] $distance \
+                [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+            incr count
+        }
+    }
+    puts "eco: $step moved $count cells farther than $limit um"
+}
+
 proc pin_list {net} {
     lsort [lmap iterm [$net getITerms] {
         format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
@@ -207,11 +239,19 @@ foreach inst [$block getInsts] {
 }
 # A new cell in a full row has no site to go to while its neighbours are
 # locked (DPL-0036 on 46 buffers of run R15), so the cells within 15 um of
-# each new or resized cell are freed as well
+# each new or resized cell are freed as well.
+#
+# Antenna diodes are never freed, because each protects the pin beside
+# which it stands. Freed, they were the cells that the legalizer gave up
+# first: in run R23, 561 of them went 50 to 279 um along the full macro
+# channels, out of reach of the macro pins that they protect.
 set window [expr {round(15.0 * $dbu)}]
 set bin    [expr {round(30.0 * $dbu)}]
 array set bins {}
 foreach inst $locked {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+    }
     set box [$inst getBBox]
     lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
 }
@@ -250,17 +290,23 @@ foreach inst $changed {
 }
 utl::info FLW 954 "$freed locked cells freed beside [llength $changed] new and resized cells"
 
-# Should a cell still find no site, every cell is freed and legalized again
-if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
+# Should a cell still find no site, every cell but the diodes is freed and
+# legalized again
+set places [cell_places $block]
+if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
     utl::warn FLW 955 "legalization with locked cells failed ($message); every cell freed"
     foreach inst $locked {
-        $inst setPlacementStatus PLACED
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-    detailed_placement -max_displacement {2000 400}
+    set places [cell_places $block]
+    detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+report_moves $block $places legalization
 check_placement -verbose
 global_connect
 step_done "legalization"
@@ -297,7 +343,7 @@ utl::info FLW 952 "$changed_cells cells new, resized or moved; wires of $unroute
 step_done "incremental global route"
 
 # ----------------------------------------------------------------------------
-# Detailed route and antennas
+# Detailed route
 # ----------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -306,30 +352,53 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 detailed_route {*}$route_args
 step_done "detailed route"
 
-set round 0
-while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr round
-    step_done "antenna round $round"
-}
-# A diode beside each gate still over its ratio (eco_diodes.tcl), in up to
-# three rounds
+# ----------------------------------------------------------------------------
+# Gate diodes
+# ----------------------------------------------------------------------------
+# repair_antennas is not used here. Its diodes found no site in the full
+# macro channels (DPL-0036), and run R20 kept the same 67 nets over their
+# ratio through five of its rounds.
 source $::env(FLOW_SCRIPTS)/eco_diodes.tcl
+set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
 set round 0
-while {$round < 3 && [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_left.log]} {
+while {[set antenna_nets [check_antennas -report_file $antenna_report]] > 0
+       && $round < $::env(ECO_DIODE_ROUNDS)} {
+    incr round
     global_route -start_incremental
-    set diodes [add_gate_diodes $block $::env(REPORTS_DIR)/eco_antennas_left.log]
-    utl::info FLW 956 "$diodes diodes beside gates over their antenna ratio"
+    set diodes [add_gate_diodes $block $antenna_report]
+    utl::info FLW 956 "[llength $diodes] diodes beside gates over their antenna ratio"
     global_connect
-    detailed_placement -max_displacement {2000 400}
+
+    # Only the new diodes move
+    set new [dict create]
+    foreach name $diodes {
+        dict set new $name 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set places [cell_places $block]
+    set failed [catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        utl::warn FLW 957 "gate diodes of round $round found no site ($message); removed"
+        remove_gate_diodes $block $diodes
+        global_route -end_incremental
+        break
+    }
+    report_moves $block $places "diode round $round"
     check_placement -verbose
     global_route -end_incremental
     detailed_route {*}$route_args
-    incr round
     step_done "gate diode round $round"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+puts "eco: $antenna_nets nets over their antenna ratio after $round gate diode rounds"
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
