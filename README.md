@@ -40,7 +40,7 @@ R23 was made in steps, not by one command: R20 ran the ECO stage of commit
 commands of `flow/scripts/eco_diodes.tcl` followed; the seal ring and fill
 were added by the flow's targets. The finish stage of `make final` now runs
 the ECO and the diode rounds in one go on the route stage's database; it has
-been run only with its detailed route cut to one iteration. Flow
+been run only with its detailed route cut short, as a test of the stage. Flow
 changes that aimed at the routed losses before routing (wire capacitance
 fitted to sign-off's extraction, a second repair_design after placement,
 the packet capture clock delay) left global routing unconverged in runs
