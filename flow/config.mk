@@ -123,8 +123,13 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 # ============================================================================
 # Global route
 # ============================================================================
-# Layer capacities, the macro-pin antenna cells and the repair steps are
-# set in this hook
+# Layer capacities are set in this hook. No antenna cell goes beside the
+# macro pins ahead of routing any more: run R15 had 4,874 of them, which
+# doubled the loads of the write mask nets and brought 1,136 slew and 208
+# fanout misses at global route (1,136 and 208 against 177 and 13 without
+# them, trial T2 of runs/runs.rst), while the routed antenna check of R23
+# needed 31 (runs/channels.rst). The flow's antenna repair at global route
+# and the ECO's gate diodes place those that the routes need.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 
 # Thirty rounds left 11 overflows at the south-east corner of the west comb
@@ -133,9 +138,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# The flow's repair at global route runs without its repair_design, which
-# routes a net again for every repeater (global_route_repair.tcl)
-export SKIP_INCREMENTAL_REPAIR = 0
+# No timing repair at global route. Setup repair there stopped with a
+# segmentation fault at its 200th iteration, twice at the same point
+# (trials T1 and T3), and the ECO of the finish stage repairs setup and hold
+# on the extracted routes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ============================================================================
 # Detailed route

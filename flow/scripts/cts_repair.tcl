@@ -22,6 +22,10 @@ estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
 
+# Packet capture flops at pkt_clk's mean arrival
+source $::env(FLOW_SCRIPTS)/pkt_clock_delay.tcl
+estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -142,7 +142,6 @@ read_extraction input
 report_eco input
 step_done "input extraction"
 
-source $::env(FLOW_SCRIPTS)/eco_clocks.tcl
 
 remove_fillers
 set cells_before [cell_states $block]
@@ -301,7 +300,13 @@ if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} mes
         }
     }
     set places [cell_places $block]
-    detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)
+    if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
+        # A failed legalization here would lose the whole run, so the reach
+        # is widened fourfold once; report_moves names every long move
+        set wide [lmap value $::env(ECO_LEGALIZE_REACH) {expr {4 * $value}}]
+        utl::warn FLW 957 "legalization of every cell failed ($message); reach widened to $wide"
+        detailed_placement -max_displacement $wide
+    }
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
