@@ -177,8 +177,8 @@ Other targets:
 The flow targets redo a stage only when the content of its inputs changed
 (RTL, constraints, its scripts, its section of `flow/config.mk`, tool
 versions), so a build folder from an older checkout is reused where it still
-matches. Timing is repaired after placement, after the tree and at global
-route (without the flow's repair_design there).
+matches. Timing is repaired after placement, after the tree and, on the
+extracted routes, in the finish stage's ECO.
 
 The reference model writes the bench cases with `python3 model/gen_cases.py`
 and checks itself with `python3 model/test_model.py`.
