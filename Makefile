@@ -187,6 +187,35 @@ clock-report:
 		RUN_LOG_NAME_STEM=clock_report CLOCK_ODB=$(ODB) CLOCK_CHAINS=$(SCAN_REPORT)
 
 # ============================================================================
+# Path, slow clock pins and insertion delay on sign-off's extraction
+# ============================================================================
+# One session a corner, each reading sign-off's SPEF of that corner. Names
+# are given as patterns, because a '$$' would not survive the flow's make.
+.PHONY: path-report
+
+SIGNOFF_DIR ?= $(CURDIR)/build/signoff/full
+PATHS_OUT   ?= $(REPORTS)
+PATH_FROM   ?= u_core.u_regs.rec_rd_stream[2]*/Q
+PATH_TO     ?= u_core.u_regs.lookup_recovery_far[12]*/D
+SLEW_LIMIT  ?= 0.150
+SKEW_FROM   ?= u_eb_writer
+SKEW_TO     ?= u_core.u_pp_engine.g_ebuf*.u_ebuf.u_macro/A_CLK
+
+SPEF_slow = slow_1p08V_125C
+SPEF_typ  = typ_1p20V_25C
+SPEF_fast = fast_1p32V_m40C
+
+path-report:
+	mkdir -p $(PATHS_OUT)
+	$(foreach corner,slow typ fast,\
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/routed_report.tcl \
+		RUN_LOG_NAME_STEM=path_report_$(corner) CORNERS=$(corner) REPORT_ODB=$(ODB) \
+		REPORT_SPEF=$(SIGNOFF_DIR)/parasitics/$(SPEF_$(corner)).spef \
+		REPORT_OUT=$(PATHS_OUT)/paths_$(corner).txt \
+		PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' SLEW_LIMIT=$(SLEW_LIMIT) \
+		SKEW_FROM='$(SKEW_FROM)' SKEW_TO='$(SKEW_TO)' &&) true
+
+# ============================================================================
 # Layout picture
 # ============================================================================
 .PHONY: layout-image

@@ -172,6 +172,7 @@ Other targets:
 | `make cell-count` | synthesis for LANES 2 and 3 and the cell counts |
 | `make timing-report ODB=... MODE=func` | timing of a database in one mode |
 | `make clock-report ODB=...` | clock arrival at each macro and its read registers, and each clock's spread |
+| `make path-report ODB=... SIGNOFF_DIR=...` | one setup path stage by stage, clock pins over the slew limit with their nets, and insertion delay by unit and macro, on sign-off's SPEF one corner a session |
 | `make layout-image ODB=...` | a PNG of a placed or routed database |
 
 The flow targets redo a stage only when the content of its inputs changed
