@@ -46,31 +46,24 @@ fitted to sign-off's extraction, a second repair_design after placement,
 the packet capture clock delay) left global routing unconverged in runs
 R19, R21 and R22, so the flow's stages are at release 1.0's inputs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its figures come from run R15 and one
+Releases are named by their commit; the repository carries no tags. Each
+row names the run whose database the release holds and the verdict of its
+sign-off run.
+
+| Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
+|---|---|---|---|---|
+| 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
+
+Release 1.0's figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
-flow inputs are those of the tag (later commits change documents and the
-pending rows, and make the routed ECO the finish stage). Run from the
-tag, `make signoff` redoes the final report and the seal ring and fill,
-because the Makefile and the `Finishing` section of `flow/config.mk` changed,
-and keeps the earlier stages where their content hashes match. At commit
-a1b9df3 the flow's stages had the tag's inputs again. The packet port's
-minimum input delay, which moved from the ECO into `constraints/flow.sdc`,
-changes the synthesis stage's hash, so `make final` now rebuilds every
-stage. `runs/signoff.csv` at the tag holds R15's figures, and from commit
-a1b9df3 on R23's.
-
-The verdict of release 1.0's run:
-
-    SIGNOFF FAIL norma_asrc (not signed off): 24 passed; failed: drc; open: routing, slack, clocks, electrical
-
-`drc` failed only on its pending row, under which nothing failed any more:
-the density windows are closed and the row is removed. The project's own
-checks then passed, nine of nine ("9 passed, 1 failed", the failure being
-the verdict). A partial run (`--only slack,clocks,electrical,routing`) on
-the same database with the present pending rows leaves all four open and
-none failing.
+flow inputs are those of commit 8133fa4. `drc` failed only on its pending
+row, under which nothing failed any more, and the row was then removed. The
+project's own checks passed nine of nine ("9 passed, 1 failed", the failure
+being the verdict). From clean checkouts after it, `make signoff` rebuilt
+R15 exactly (setup -1.822 ns, cell area 1,314,919 um2; a clean run at commit ccd34bc) until the flow
+changes of commit 63a741e.
 
 ## Targets and results
 
