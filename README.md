@@ -61,9 +61,9 @@ Release 1.0's figures come from run R15 and one
 flow inputs are those of commit 8133fa4. `drc` failed only on its pending
 row, under which nothing failed any more, and the row was then removed. The
 project's own checks passed nine of nine ("9 passed, 1 failed", the failure
-being the verdict). From clean checkouts after it, `make signoff` rebuilt
-R15 exactly (setup -1.822 ns, cell area 1,314,919 um2; a clean run at commit ccd34bc) until the flow
-changes of commit 63a741e.
+being the verdict). A clean `make signoff` at commit ccd34bc rebuilt R15
+exactly (setup -1.822 ns, cell area 1,314,919 um2); the flow changes of
+commit 63a741e end that.
 
 ## Targets and results
 
