@@ -436,24 +436,23 @@ come with them.
 =============
 
 The design is not signed off. The open items of the sign-off configuration
-stand as listed below, with the figures and causes of run R23, the best
-routed database: release 1.0's database (run R15) after the routed ECO and
-diodes beside the gates left over their antenna ratio. The
-file signoff/pending carries the same items.
+stand as listed below, with the figures and causes of run R24, which one
+``make signoff`` built from a clean checkout of commit 7c55902. The file
+signoff/pending carries the same items.
 
-.. table:: Open items, run R23
+.. table:: Open items, run R24
 
    ============ ==========================================================================================
    Item         Figure and cause
    ============ ==========================================================================================
-   slack        func and bist setup -0.79 ns at the slow corner on 27 of 21,215 endpoints, 26 of them
-                pins of the elastic buffer macros, whose clock arrives 2.0 ns ahead of the writer's
-                registers, and one the loop's register read lookup; every hold item is met
-   electrical   86 slew misses at the slow corner (9 typical, 0 fast), worst the elastic buffers'
-                ``A_WEN`` and ``A_DIN`` at 0.995 ns against 0.595 ns, and 47 capacitance misses (31, 17),
-                among them the macros' own ``A_DOUT`` pins; no fanout miss
-   clocks       the 11 ``pkt_clk`` capture registers 0.68 ns ahead of the clock's mean arrival against
-                0.5 ns, and 6 of 9,282 clock pins over 150 ps at the typical corner (worst 282 ps)
+   slack        func and bist setup -1.53 ns at the slow corner on 11 of 21,215 endpoints, 8 of them the
+                enables of elastic buffers 1, 3, 5 and 7 behind the writer's ``wr_mask[2]`` (388 fF on
+                its register); hold -0.054 ns on two coefficient banks' BIST enables at the slow corner,
+                -0.048 ns at the fast one, and -0.10 ns in shift on ``pkt_data[7]`` into a scan data pin
+   electrical   14 slew misses at the slow corner (6 typical, 4 fast) and 5 capacitance misses (2, 1), on
+                nets that the routed ECO changed and rerouted; no fanout miss
+   clocks       6 of 9,282 clock pins over 150 ps at the typical corner (worst 340 ps), behind the clock
+                recovery's per-stream gates; the ``pkt_clk`` port skew passes
    routing      sign-off's top-layer item counts the 40 signal ports on their bond pads (TopMetal2)
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads

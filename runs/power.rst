@@ -485,7 +485,7 @@ high, the power script (run with ``--odb "" --spef ""``) still printed
 - All figures are on R14's final database. The flow at this commit has
   not yet produced a final database.
 
-10 R23, the ECO on R15's database
+11 R23, the ECO on R15's database
 =================================
 
 ``make own-checks VARIANT=base_eco4`` ran the power, drop and enable
@@ -503,3 +503,26 @@ R23's sign-off run at the typical corner:
 
 Sign-off's own power check read 34.1 mW on its workload and its drop check
 0.45% (R15: 33.9 mW, 0.45%).
+
+12 R24, one make signoff at commit 7c55902
+==========================================
+
+The own checks of ``make signoff`` ran the power, drop and enable scripts
+on run R24's final netlist, with the SPEF of R24's sign-off run at the
+typical corner:
+
+::
+
+     full     workload   160000 to  326666 ns (20001 cycles)  cells   44.201 mW  macros   2.922 mW  pads   2.876 mW
+     partial  partial     60000 to  226666 ns (20001 cycles)  cells   15.854 mW  macros   0.270 mW  pads   0.687 mW
+     idle     idle        12000 to  137000 ns (15001 cycles)  cells    4.466 mW  macros   0.005 mW  pads   0.020 mW
+   power: PASS idle 10.1% (at most 15%), partial 35.9% (at most 40%) of full load 44.201 mW; 6_final.v, typ_1p20V_25C.spef, typ_1p20V_25C
+   ir_drop: PASS VDD 0.86%, VSS 0.70% (at most 2%) at 1.25 x full load, 62.498 mW; 6_final.odb, typ_1p20V_25C
+   sram_enables: PASS 0 misses over 3 runs and 14 macros; RTL and 6_final.v
+
+Sign-off's own power check read 33.9 mW on its workload and its drop check
+0.45%. Memory BIST with a planted fault (``make bist-netlist``) on the same
+netlist failed exactly the planted macro: ``BIST_FAULT=g_coef[2]`` failed
+coefficient bank 2 alone (``BIST_RESULT 0x0400``), and
+``BIST_FAULT=g_ebuf[5]`` elastic buffer 5 alone (``0x0020``).
+

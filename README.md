@@ -23,34 +23,31 @@ section 2.15).
 
 ## State of the design
 
-The design is not signed off. The best routed database is run R23: release
-1.0's database (run R15) after the routed ECO and diodes beside the gates
-that it left over their antenna ratio (runs/runs.rst, sections 2.19 to
-2.23). Its figures come from one whole sign-off run,
-`signoff run signoff/norma_asrc.toml --out build/signoff/full -j 14 --record -D variant=base_eco4`,
-and the project's own checks (`make own-checks VARIANT=base_eco4`), both at
-commit a1b9df3, which renewed `runs/signoff.csv`. The own checks passed nine
-of nine (`check-floorplan-final` after the floorplan database was copied
-into the variant, runs/runs.rst, section 2.24). The verdict:
+The design is not signed off. The best routed database is run R24, built by
+one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout
+of commit 7c55902 into an empty build folder (runs/runs.rst, section 2.27).
+That command synthesized, placed, built the trees, routed, ran the routed
+ECO of the finish stage, sealed and filled the GDS, signed it off (which
+renewed `runs/signoff.csv`) and ran the project's own checks. The verdict:
 
-    SIGNOFF OPEN norma_asrc (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN norma_asrc (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-R23 was made in steps, not by one command: R20 ran the ECO stage of commit
-538fcfa on R15's results, and three rounds of a script with the diode
-commands of `flow/scripts/eco_diodes.tcl` followed; the seal ring and fill
-were added by the flow's targets. The finish stage of `make final` now runs
-the ECO and the diode rounds in one go on the route stage's database; it has
-been run only with its detailed route cut short, as a test of the stage. Flow
-changes that aimed at the routed losses before routing (wire capacitance
-fitted to sign-off's extraction, a second repair_design after placement,
-the packet capture clock delay) left global routing unconverged in runs
-R19, R21 and R22, so the flow's stages are at release 1.0's inputs.
+The whole command took 3 h 56 min on 12 threads and ended "10 passed, 0 failed": the sign-off run (whose open items all stand in `signoff/pending`) and the nine own checks on its final database.
+
+Against run R23 (release 1.0's database after an ECO made by hand steps),
+R24 closes the pkt_clk port skew and the loop's register lookup, and cuts
+the slew and capacitance misses at the slow corner from 86 and 47 to 14 and
+5. Its setup miss is deeper (-1.53 ns against -0.79 ns) but on 11 endpoints
+instead of 27, eight of them behind one net, and it has small hold misses
+(-0.10 ns at worst) that R23 did not. The causes of R23's misses and the
+trials that led to R24's flow are in runs/runs.rst, sections 2.25 and 2.26.
 
 ## Releases
 
 Releases are named by their commit; the repository carries no tags. Each
 row names the run whose database the release holds and the verdict of its
-sign-off run.
+sign-off run. No release 1.1 has been made: it waits for a verdict whose
+only open item is the `tool:` row of the top layer, and R24 is not one.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
@@ -67,68 +64,73 @@ commit 63a741e end that.
 
 ## Targets and results
 
-Each target against run R23, from the sign-off run and the own checks of
-commit a1b9df3 on its final database (typical corner with sign-off's
+Each target against run R24, from the sign-off run and the own checks of
+its `make signoff` at commit 7c55902 (typical corner with sign-off's
 extracted SPEF for power). Release 1.0's figures (run R15) are in
-runs/runs.rst, section 2.18.
+runs/runs.rst, section 2.18, and R23's in section 2.24.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R23 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R23 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R23 | met |
-| Cells | at most 60,000 | 48,666 logic cells | sign-off `size`, R23 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85% | sign-off `mutants`, R23 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.1% | sign-off `coverage`, R23 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R23 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R23 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.4% | `check-floorplan-final`, R23 | met |
-| Setup, every mode, slow corner | at least 0 | -0.79 ns, 27 endpoints (R15: -1.82 ns, 79) | sign-off `slack`, R23 | open |
-| Hold, every mode and corner | at least 0 | met (R15: func -0.072 ns, shift -0.87 ns) | sign-off `slack`, R23 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 86 slew, 47 capacitance, 0 fanout misses at the slow corner (R15: 787, 54, 0) | sign-off `electrical`, R23 | open |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | pkt_clk 0.68 ns; shift core_clk passed | sign-off `clocks`, R23 | open |
-| Clock slew, typical corner | at most 150 ps | 6 of 9,282 pins over, worst 282 ps | sign-off `clocks`, R23 | open |
-| Static IR drop, sign-off | 1.6% at its workload | 0.45% at 34.1 mW | sign-off `ir`, R23 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.86%, VSS 0.70% at 62.9 mW | `make ir-drop`, R23 | met |
-| Idle cell power | at most 15% of full load | 10.0% of 44.5 mW | `make power`, R23 | met |
-| Partial cell power | at most 40% of full load | 35.8% | `make power`, R23 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R23 | met |
-| Flops behind clock gates | at least 95% | passed | `make check-gating-final`, R23 | met |
-| Scan shift | every chain its length | 9,272 flops in 8 chains of 295 to 1,446 | `make scan-chains`, R23 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R23 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults fail their macro alone (R14) | `make bist-netlist`, R23 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R23 | met |
-| Antenna, LVS | clean | antenna passed (R20 before the diodes: 67 nets over), LVS 26 of 26 | sign-off, R23 | met |
-| DRC | clean, no waiver | passed: 863 KLayout rules with density, GDS and database agree | sign-off `drc`, R23 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R24 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R24 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R24 | met |
+| Cells | at most 60,000 | 48,666 logic cells | sign-off `size`, R24 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85% | sign-off `mutants`, R24 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.1% | sign-off `coverage`, R24 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R24 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R24 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.4% | `check-floorplan-final`, R24 | met |
+| Setup, every mode, slow corner | at least 0 | -1.53 ns, 11 endpoints, 8 behind `wr_mask[2]` (R23: -0.79 ns, 27) | sign-off `slack`, R24 | open |
+| Hold, every mode and corner | at least 0 | func -0.054 ns (slow), -0.048 ns (fast); shift -0.10 ns (R23: met) | sign-off `slack`, R24 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 14 slew, 5 capacitance, 0 fanout misses at the slow corner (R23: 86, 47, 0) | sign-off `electrical`, R24 | open |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | both passed (R23: pkt_clk 0.68 ns) | sign-off `clocks`, R24 | met |
+| Clock slew, typical corner | at most 150 ps | 6 of 9,282 pins over, worst 340 ps | sign-off `clocks`, R24 | open |
+| Static IR drop, sign-off | 1.6% at its workload | 0.45% at 33.9 mW | sign-off `ir`, R24 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.86%, VSS 0.70% at 62.5 mW | `make ir-drop`, R24 | met |
+| Idle cell power | at most 15% of full load | 10.1% of 44.2 mW | `make power`, R24 | met |
+| Partial cell power | at most 40% of full load | 35.9% | `make power`, R24 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R24 | met |
+| Flops behind clock gates | at least 95% | 96.9% (8,983 of 9,272 flops) | `make check-gating-final`, R24 | met |
+| Scan shift | every chain its length | 9,272 flops in 8 chains of 295 to 1,446 | `make scan-chains`, R24 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R24 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone | `make bist-netlist`, R24 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R24 | met |
+| Antenna, LVS | clean | antenna passed, LVS 26 of 26 | sign-off, R24 | met |
+| DRC | clean, no waiver | passed, 0 markers, with density | sign-off `drc`, R24 | met |
 
 ## What is closed and what is open
 
-Closed on R23: hold in every mode and corner (the ECO delays the packet
-pins at their capture flops, and the BIST compare registers), antenna (gate
-diodes after the ECO's reroute), the RTL match, the metal density windows,
-fanout, the shift port skew, the constrained and crossings items, LVS, IR
-drop, power, macro enables, gating, scan, BIST and the four-state check;
-the hand-off views (`make views`, doc/handoff.rst) built and read back on
-R14; the integration notes (doc/integration.rst); the reset tests
-(doc/verification.rst, section 5.1). CI (`make ci`) passed at commit a1b9df3
-in 12.5 minutes from a clean clone.
+Closed on R24: the port skew of pkt_clk and of shift (the packet capture
+flops at pkt_clk's mean from the tree stage), fanout, antenna (the flow's
+antenna repair at global route and two rounds of gate diodes in the ECO,
+with no pre-route diode beside the macro pins), the RTL match, DRC with the
+density windows, LVS, the constrained, crossings and exceptions items, IR
+drop and power; from the own checks gating, the floorplan, power, IR drop at 1.25 times full load, macro enables, the four-state check, memory BIST with planted faults, scan shift and the signal layers. The hand-off views were
+rebuilt from R24 and read back (`make views`, largest difference from flat
+timing 0.037 ns against 0.05 ns). The routed ECO is a stage of `make final`.
+CI (`make ci`) passed at commit 641074d from a clean clone, in about 24
+minutes on two threads (`NUM_CORES=2`), beside the release run.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- routed setup (-0.79 ns on 27 endpoints), 26 of them pins of the elastic
-  buffer macros, which are clocked 2.0 ns ahead of the writer's registers;
-- 86 slew and 47 capacitance misses at the slow corner, on macro pins and
-  long nets routed round the macro channels after the ECO's estimates;
-- the pkt_clk capture registers, 0.68 ns ahead of the clock's mean, and 6
-  clock pins over 150 ps; the delay cells of `pkt_clock_delay.tcl` brought
-  the registers within 0.08 ns of the mean on three trees, in runs that then
-  stopped at global route;
+- setup (-1.53 ns on 11 endpoints): the writer's `wr_mask[2]`, whose
+  routed net carries 388 fF on a sg13g2_sdfrbpq_1, into the enables of
+  four elastic buffers, and three endpoints by 3 to 16 ps;
+- hold: two coefficient banks' BIST enables at the slow corner (-54 ps),
+  one clock recovery capture at the fast corner (-48 ps), and
+  `pkt_data[7]` into a scan data pin in shift (-0.10 ns);
+- 14 slew and 5 capacitance misses at the slow corner, on nets that the
+  ECO rerouted after its repair;
+- 6 clock pins over 150 ps (worst 340 ps), the clock recovery's
+  `pending_t1_value` flops, whose last clock nets are routed 3 to 6 times
+  their half-perimeter;
 - `top_layer`, a fault of the command (ports on their bond pads), tried
-  again with signoff 1.6d, for which `make top-layer` stands in.
+  again in R24's run with signoff 1.6d, for which `make top-layer` stands
+  in.
 
-Not done on R23: the hand-off views (`make views`, built on R14) and the
-planted BIST faults (run on R14). The finish stage with the ECO, which
-R23's steps stand for, has not been run as a whole at full length.
+The misses of setup, hold and electrical were met by the ECO's own
+estimate and came back when the nets it changed were routed again; a second
+round of the ECO on R24 (trial T7) @T7.
 
 ## Tools
 
