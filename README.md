@@ -11,8 +11,8 @@ die.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R23's final database
-(`6_final.odb` of the variant `base_eco4`). Standard cells are coloured by
+The picture was drawn by `make layout-image` from run R24's final database
+(`6_final.odb` of the variant `base`). Standard cells are coloured by
 their unit under `u_core`, and fill and antenna cells are hidden. Synthesis
 flattened the core, so a cell without a hierarchical name takes the unit of
 most of its neighbours on small signal nets. The 14 SRAM macros are outlined
@@ -129,8 +129,7 @@ Open, each in `signoff/pending` with its figure and cause:
   in.
 
 The misses of setup, hold and electrical were met by the ECO's own
-estimate and came back when the nets it changed were routed again; a second
-round of the ECO on R24 (trial T7) @T7.
+estimate and came back when the nets it changed were routed again.
 
 ## Tools
 
@@ -150,7 +149,9 @@ It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and prints the count of passed and
 failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
-clone at commit a1b9df3.
+clone at commit a1b9df3, and about 24 minutes with `NUM_CORES=2` at commit
+641074d.
+
 Other targets:
 
 | Target | Does |
