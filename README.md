@@ -105,7 +105,9 @@ flops at pkt_clk's mean from the tree stage), fanout, antenna (the flow's
 antenna repair at global route and two rounds of gate diodes in the ECO,
 with no pre-route diode beside the macro pins), the RTL match, DRC with the
 density windows, LVS, the constrained, crossings and exceptions items, IR
-drop and power; from the own checks gating, the floorplan, power, IR drop at 1.25 times full load, macro enables, the four-state check, memory BIST with planted faults, scan shift and the signal layers. The hand-off views were
+drop and power; from the own checks gating, the floorplan, power, IR drop at
+1.25 times full load, macro enables, the four-state check, memory BIST with
+planted faults, scan shift and the signal layers. The hand-off views were
 rebuilt from R24 and read back (`make views`, largest difference from flat
 timing 0.037 ns against 0.05 ns). The routed ECO is a stage of `make final`.
 CI (`make ci`) passed at commit 641074d from a clean clone, in about 24
@@ -168,6 +170,7 @@ Other targets:
 | `make cell-count` | synthesis for LANES 2 and 3 and the cell counts |
 | `make timing-report ODB=... MODE=func` | timing of a database in one mode |
 | `make clock-report ODB=...` | clock arrival at each macro and its read registers, and each clock's spread |
+| `make channel-report ODB=... CHANNEL_SPEF=...` | tracks, nets and cells of each macro channel, and the need of pre-route macro-pin diodes |
 | `make path-report ODB=... SIGNOFF_DIR=...` | one setup path stage by stage, clock pins over the slew limit with their nets, and insertion delay by unit and macro, on sign-off's SPEF one corner a session |
 | `make layout-image ODB=...` | a PNG of a placed or routed database |
 
