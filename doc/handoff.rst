@@ -209,4 +209,7 @@ input setup and hold requirements and the latest and earliest
 clock-to-output of three to five ports of each clock. A difference of more
 than 50 ps, the hold uncertainty of the specification, fails the target.
 The results on run R14 are recorded in the record of the project's own
-sign-off scripts (Norma-ASRC own sign-off scripts, section 8).
+sign-off scripts (Norma-ASRC own sign-off scripts, section 8). On run R24,
+``make views VIEWS_THREADS=4`` after that run's ``make signoff`` at commit
+7c55902 rebuilt every view and read it back, with a largest difference of
+0.037 ns over the three corners.

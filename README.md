@@ -111,7 +111,7 @@ planted faults, scan shift and the signal layers. The hand-off views were
 rebuilt from R24 and read back (`make views`, largest difference from flat
 timing 0.037 ns against 0.05 ns). The routed ECO is a stage of `make final`.
 CI (`make ci`) passed at commit 641074d from a clean clone, in about 24
-minutes on two threads (`NUM_CORES=2`), beside the release run.
+minutes on two threads (`NUM_CORES=2`), beside run R24.
 
 Open, each in `signoff/pending` with its figure and cause:
 
