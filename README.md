@@ -131,7 +131,9 @@ Open, each in `signoff/pending` with its figure and cause:
   in.
 
 The misses of setup, hold and electrical were met by the ECO's own
-estimate and came back when the nets it changed were routed again.
+estimate and came back when the nets it changed were routed again. A
+second round of the ECO on R24 (trial T7) met hold but moved the setup
+misses to other write mask bits (runs/runs.rst, section 2.27).
 
 ## Tools
 
