@@ -32,7 +32,9 @@ renewed `runs/signoff.csv`) and ran the project's own checks. The verdict:
 
     SIGNOFF OPEN norma_asrc (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The whole command took 3 h 56 min on 12 threads and ended "10 passed, 0 failed": the sign-off run (whose open items all stand in `signoff/pending`) and the nine own checks on its final database.
+The whole command took 3 h 56 min on 12 threads and ended "10 passed, 0
+failed": the sign-off run (whose open items all stand in `signoff/pending`)
+and the nine own checks on its final database.
 
 Against run R23 (release 1.0's database after an ECO made by hand steps),
 R24 closes the pkt_clk port skew and the loop's register lookup, and cuts
