@@ -272,10 +272,16 @@ splits a frame of 2,500 cycles into 8 bins of 312 cycles.
 6.4 Buffer writes against engine reads
 --------------------------------------
 
-The engine has priority on each elastic-buffer macro. A write to macro c waits
-while the engine reads macro c in the same cycle. The engine reads a macro in
-at most 33 of the 64 cycles of a pass, and never in two cycles in a row except
-at a pass boundary, so a write waits at most three cycles.
+The engine has priority on each elastic-buffer macro. The writer's request
+is acknowledged in a cycle after which the engine reads none of the macros
+in its mask, and the write reaches the macros in the next cycle from a write
+register at each comb, which holds the address, the half and the sample, with
+one enable for each macro. The writer's nets therefore end in these registers
+and not at the macro pins across the core. A write waits while the engine
+reads one of its macros in the cycle after. The engine reads a macro in at
+most 33 of the 64 cycles of a pass, and never in two cycles in a row except
+at a pass boundary, so a write waits at most three cycles. A read of the
+written word in any cycle after the acknowledge returns the new sample.
 
 7 Clock recovery
 ================

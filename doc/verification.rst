@@ -207,6 +207,26 @@ netlist work too. Without a file, and for every 2P macro, the contents are
 what the simulator gives at start (zeros in Verilator by default, random or
 ones when sign-off asks for them), never cleared by the model.
 
+The engine keeps a shadow of every elastic-buffer word in simulation. Each
+acknowledged write updates it, and the data of every read at the wrapper's
+read register must match the halves written since the last BIST run. A read
+of a word that has not been written since then is not compared. The check
+covers the write register at the combs (chip specification, section 6.4),
+whose write reaches the macro a cycle after the acknowledge. It was seen to
+fail on two altered copies of ``pp_engine``, with the bench at the write
+register's commit:
+
+.. table:: Write check on altered engines
+
+   ============================================== ==========================================================
+   Alteration                                     Bench result
+   ============================================== ==========================================================
+   the two combs' write registers swapped         FAIL in 4 runs, "macro 0 read ... where the last write
+                                                  left ..." (bist, packets, resets, start)
+   acknowledge against this cycle's reads         FAIL in 6 runs, "buffer read and write in one cycle"
+   (``e_buf_read`` in place of ``buf_read``)      (packets, partial, resets, start, streams, workload)
+   ============================================== ==========================================================
+
 5 Runs
 ======
 

@@ -296,10 +296,15 @@ module pp_engine #(
     logic [7:0]              buf_men;
     logic [7:0]              buf_wen;
     logic [8:0]              buf_addr [8];
-    logic [63:0]             buf_din;
-    logic [63:0]             buf_bm;
     logic [63:0]             buf_dout [8];
     logic [7:0]              buf_write;
+
+    // buffer write port, registered at each comb
+    logic [7:0]              w_write;
+    logic                    w_pending;
+    logic [8:0]              w_addr [2];
+    logic                    w_half [2];
+    logic [23:0]             w_data [2];
     logic [7:0]              m_buf_read;
     logic [7:0]              r_buf_read;
     logic [47:0]             x_bus [BUSES];
@@ -377,6 +382,7 @@ module pp_engine #(
     // unit gate near the clock root.
     assign clk_en = frame_start
                   | wr_req
+                  | w_pending
                   | cf_req
                   | bist_en
                   | frame_cycles_clear
@@ -731,16 +737,59 @@ module pp_engine #(
     // Elastic-buffer macros
     // ========================================================================
 
-    // A write goes only in a cycle in which the engine reads none of its macros
-    assign wr_ack    = ready & wr_req & ((wr_mask & e_buf_read) == 8'd0);
-    assign buf_write = wr_ack ? wr_mask : 8'd0;
+    // Write port (section 6.4). One set of writer registers serves eight
+    // macros in two combs on opposite sides of the core, so an accepted
+    // write is registered at each comb first and reaches the macro pins in
+    // the next cycle. The writer's nets then end in a few registers instead
+    // of 32 macro pins across the die.
+    //
+    // A write is accepted in a cycle after which the engine reads none of
+    // its macros. buf_read is the next cycle's e_buf_read, so the write
+    // lands in the cycle after its acknowledge, and every read after the
+    // acknowledge sees it, as when the write went in the acknowledge cycle.
+    assign wr_ack = ready & wr_req & ((wr_mask & buf_read) == 8'd0);
+
+    // w_write is the enable of each macro, w_pending keeps the unit clock
+    // running for the edge on which the write lands
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w_write   <= 8'd0;
+            w_pending <= 1'b0;
+        end else begin
+            w_write   <= wr_ack ? wr_mask : 8'd0;
+            w_pending <= wr_ack;
+        end
+    end
+
+    // Address, half and data, one copy at each comb (macro_place.tcl: with
+    // two lanes the west comb holds macros 0, 2, 4 and 6, with three lanes
+    // 0, 1, 3 and 4). Each copy loads only for a write into its comb. The
+    // keep attribute stops synthesis from merging the two copies.
+    localparam logic [7:0] EAST_COMB = (LANES == 2) ? 8'b1010_1010 : 8'b1110_0100;
+
+    for (genvar k = 0; k < 2; k++) begin : g_wport
+        localparam logic [7:0] COMB = (k == 1) ? EAST_COMB : ~EAST_COMB;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (wr_ack && ((wr_mask & COMB) != 8'd0)) begin
+                w_addr[k] <= wr_addr;
+                w_half[k] <= wr_half;
+                w_data[k] <= wr_data;
+            end
+        end
+    end
+
+    // The engine's read of a macro and the landing write never meet,
+    // because the acknowledge excluded the next cycle's reads
+    assign buf_write = w_write;
     assign buf_men   = e_buf_read | buf_write;
     assign buf_wen   = buf_write;
-    assign buf_din   = {16'd0, wr_data, wr_data};
-    assign buf_bm    = wr_half ? {16'd0, 24'hff_ffff, 24'd0} : {40'd0, 24'hff_ffff};
 
     for (genvar c = 0; c < 8; c++) begin : g_ebuf
-        assign buf_addr[c] = e_buf_read[c] ? e_buf_addr : wr_addr;
+        localparam int K = EAST_COMB[c] ? 1 : 0;
+
+        assign buf_addr[c] = e_buf_read[c] ? e_buf_addr : w_addr[K];
 
         sram_1p_512x64 u_ebuf (
             .clk         (clk),
@@ -748,8 +797,8 @@ module pp_engine #(
             .men         (buf_men[c]),
             .wen         (buf_wen[c]),
             .addr        (buf_addr[c]),
-            .din         (buf_din),
-            .bm          (buf_bm),
+            .din         ({16'd0, w_data[K], w_data[K]}),
+            .bm          (w_half[K] ? {16'd0, 24'hff_ffff, 24'd0} : {40'd0, 24'hff_ffff}),
             .dout        (buf_dout[c]),
             .bist_clk    (bist_clk),
             .bist_en     (bist_en),
@@ -1275,6 +1324,51 @@ module pp_engine #(
         else $error("%m: buffer read and write in one cycle");
         assert (!reset_seen || (e_coef_read & cf_access) == 4'd0)
         else $error("%m: coefficient read and access in one cycle");
+    end
+
+    // Buffer reads against the acknowledged writes
+    // A shadow of every elastic-buffer word takes each write at its
+    // acknowledge, and each read's data at the read register must match
+    // the halves written since the last BIST run.
+    logic [47:0] shadow       [8][512];
+    logic [1:0]  shadow_known [8][512];
+    logic [47:0] read_expect  [8][2];
+    logic [1:0]  read_known   [8][2];
+
+    initial begin
+        for (int c = 0; c < 8; c++) begin
+            for (int a = 0; a < 512; a++) begin
+                shadow_known[c][a] = 2'b00;
+            end
+            read_known[c][0] = 2'b00;
+            read_known[c][1] = 2'b00;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (int c = 0; c < 8; c++) begin
+            if (r_buf_read[c] && reset_seen) begin
+                for (int h = 0; h < 2; h++) begin
+                    if (read_known[c][1][h]) begin
+                        assert (buf_dout[c][24 * h +: 24] == read_expect[c][1][24 * h +: 24])
+                        else $error("%m: macro %0d read %h where the last write left %h", c,
+                                    buf_dout[c][24 * h +: 24], read_expect[c][1][24 * h +: 24]);
+                    end
+                end
+            end
+            read_expect[c][1] <= read_expect[c][0];
+            read_known[c][1]  <= m_buf_read[c] ? read_known[c][0] : 2'b00;
+            read_expect[c][0] <= shadow[c][e_buf_addr];
+            read_known[c][0]  <= e_buf_read[c] ? shadow_known[c][e_buf_addr] : 2'b00;
+            if (bist_en) begin
+                for (int a = 0; a < 512; a++) begin
+                    shadow_known[c][a] <= 2'b00;
+                end
+            end else if (wr_ack && wr_mask[c]) begin
+                shadow[c][wr_addr][24 * wr_half +: 24] <= wr_data;
+                shadow_known[c][wr_addr][wr_half]      <= 1'b1;
+            end
+        end
     end
 
     // Requests are held with stable fields until acknowledged
