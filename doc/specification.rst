@@ -706,4 +706,7 @@ that asked for it.
    ======== ============================================ ================================================== ========
    64a66a5  Constant product bits of the lanes wired     sign-off RTL match of run R14: no partner for the  mac_lane
             instead of registered                        registers that synthesis had removed
+   74aa7fe  Elastic-buffer write port registered at      sign-off slack and electrical reports of runs R23  pp_engine
+            each comb, the write a cycle after its       (26 of 27 setup misses into the buffer macros) and
+            acknowledge (section 6.4)                    R24 (8 of 11 behind wr_mask[2], 388 fF)
    ======== ============================================ ================================================== ========
