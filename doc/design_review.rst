@@ -99,3 +99,32 @@ The faults below were found while the plan was turned into a specification.
    S6   minor     a coefficient read over SPI must wait for a bank the         a turnaround byte after the address of every read            run regs
                   engine reads in 82% of cycles
    ==== ========= ============================================================ ============================================================ ==============================
+
+5 Read of the write-port stage
+==============================
+
+The elastic-buffer write register at the combs (chip specification, section
+6.4) was read after the freeze by a reader that had not written it, against
+the specification's writer, commit, BIST and fine-clock-gate sections. The
+reader also simulated the engine's write port with the macro model and the
+kit's clock-gate cell for 30,000 cycles at two and three lanes, against a
+shadow of the acknowledged writes, and found no lost, doubled or misplaced
+write and no read and write of one macro in one cycle. BIST, scan and resets
+in the middle of a write were read, not simulated.
+
+.. table:: Findings on the write-port stage
+
+   ==== ========= ============================================================ ============================================================ ==============================
+   ID   Severity  Failing case                                                 Fix                                                          Covered by
+   ==== ========= ============================================================ ============================================================ ==============================
+   W1   minor     a read in the cycle after a write request that the engine    none needed: the engine reads first, as the interface        the engine's write check in
+                  left free now sees the old sample, because the write waits   specification's request order gives, and a write into a      every bench run
+                  for the next free cycle; it concerns only a sample inside    sample of the current window is rejected by the model's
+                  the current window                                           hazard check; section 6.4 states the new rule
+   W2   minor     the comb copies of address, half and data (68 flops) were    each copy clocked through a ``clock_gate`` of its own,       flops behind clock gates
+                  clocked in every engine cycle through enable multiplexers,   enabled by a write into its comb                             (``make check-gating-final``)
+                  against section 12.1
+   W3   minor     a comment claimed that the writer's nets had reached 32      comment rewritten: the writer's nets now end in the comb     not applicable
+                  macro pins; wr_data bits reached 16 DIN pins and wr_half     registers
+                  384 BM pins
+   ==== ========= ============================================================ ============================================================ ==============================

@@ -302,9 +302,9 @@ module pp_engine #(
     // buffer write port, registered at each comb
     logic [7:0]              w_write;
     logic                    w_pending;
-    logic [8:0]              w_addr [2];
-    logic                    w_half [2];
-    logic [23:0]             w_data [2];
+    logic [1:0][8:0]         w_addr;
+    logic [1:0]              w_half;
+    logic [1:0][23:0]        w_data;
     logic [7:0]              m_buf_read;
     logic [7:0]              r_buf_read;
     logic [47:0]             x_bus [BUSES];
@@ -737,11 +737,13 @@ module pp_engine #(
     // Elastic-buffer macros
     // ========================================================================
 
-    // Write port (section 6.4). One set of writer registers serves eight
-    // macros in two combs on opposite sides of the core, so an accepted
-    // write is registered at each comb first and reaches the macro pins in
-    // the next cycle. The writer's nets then end in a few registers instead
-    // of 32 macro pins across the die.
+    // Write port
+    // One set of writer registers serves eight macros in two combs on
+    // opposite sides of the core, so an accepted write is registered at
+    // each comb first and reaches the macro pins in the next cycle. The
+    // writer's nets then end in the registers of both combs, and only the
+    // short nets from each comb's registers reach the DIN, BM, ADDR and
+    // enable pins of its four macros.
     //
     // A write is accepted in a cycle after which the engine reads none of
     // its macros. buf_read is the next cycle's e_buf_read, so the write
@@ -761,22 +763,33 @@ module pp_engine #(
         end
     end
 
-    // Address, half and data, one copy at each comb (macro_place.tcl: with
-    // two lanes the west comb holds macros 0, 2, 4 and 6, with three lanes
-    // 0, 1, 3 and 4). Each copy loads only for a write into its comb. The
-    // keep attribute stops synthesis from merging the two copies.
+    // Address, half and data, one copy at each comb. With two lanes the
+    // west comb holds macros 0, 2, 4 and 6, with three lanes 0, 1, 3 and 4,
+    // as the floorplan places them. Each copy is clocked only for a write
+    // into its comb, and the keep attribute stops synthesis from merging
+    // the two copies.
     localparam logic [7:0] EAST_COMB = (LANES == 2) ? 8'b1010_1010 : 8'b1110_0100;
 
     for (genvar k = 0; k < 2; k++) begin : g_wport
         localparam logic [7:0] COMB = (k == 1) ? EAST_COMB : ~EAST_COMB;
 
+        logic load;
+        logic load_clk;
+
+        assign load = wr_ack && ((wr_mask & COMB) != 8'd0);
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .en      (load),
+            .test_en (test_en),
+            .gclk    (load_clk)
+        );
+
         (* keep *)
-        always_ff @(posedge clk) begin
-            if (wr_ack && ((wr_mask & COMB) != 8'd0)) begin
-                w_addr[k] <= wr_addr;
-                w_half[k] <= wr_half;
-                w_data[k] <= wr_data;
-            end
+        always_ff @(posedge load_clk) begin
+            w_addr[k] <= wr_addr;
+            w_half[k] <= wr_half;
+            w_data[k] <= wr_data;
         end
     end
 
