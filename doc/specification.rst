@@ -709,4 +709,7 @@ that asked for it.
    74aa7fe  Elastic-buffer write port registered at      sign-off slack and electrical reports of runs R23  pp_engine
             each comb, the write a cycle after its       (26 of 27 setup misses into the buffer macros) and
             acknowledge (section 6.4)                    R24 (8 of 11 behind wr_mask[2], 388 fF)
+   a8cd621  The comb copies clocked through a gate of    the design review's read of the write-port stage   pp_engine
+            their own, as packed vectors                 (W2), and the mutant prover on the two-clock
+                                                         memory that the unpacked copies had become
    ======== ============================================ ================================================== ========
