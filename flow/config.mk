@@ -50,6 +50,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 export CORNERS = slow fast
 
+# Every stage estimates wires with the capacitance per layer and corner that
+# was fitted to sign-off's extraction. The platform's Metal5 value is less
+# than half of the extracted one, so the trees and repairs before routing
+# saw nets lighter than sign-off does.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -163,12 +169,14 @@ export USE_FILL = 0
 # ECO
 # ============================================================================
 # The finish stage runs the ECO on the routed database (eco.tcl and
-# eco_repair.tcl): extraction, repair of slew, capacitance, setup and hold
-# on the extracted nets, legalization, a second detailed route and a diode
+# eco_repair.tcl): extraction, then up to ECO_ROUNDS rounds of repair of
+# slew, capacitance, setup and hold on the extracted nets, legalization, a
+# detailed route of the changed nets and extraction again, and a diode
 # beside each gate left over its antenna ratio. It reads its own extraction
 # at the corners of sign-off's: capacitance scaled by 1.12 at the slow
 # corner and 0.88 at the fast one, resistance as extracted
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_ROUNDS    = 2
 
 # Nets that the ECO buffers are estimated from Steiner trees until they are
 # routed, and routed nets come out longer, so slew and capacitance are

@@ -280,7 +280,7 @@ proc cell_kind {inst} {
     if {[string match sg13g2_tie* $master]} {
         return tie
     }
-    if {[regexp {^(hold|fanout|wire|load_slew|max_cap|max_length|rebuffer|split|eco_drive_)\d+$} $name]} {
+    if {[regexp {^(hold|fanout|wire|load_slew|max_cap|max_length|rebuffer|split|eco_drive_|eco_drive_\d+_)\d+$} $name]} {
         return repair
     }
     if {[is_flop $inst]} {

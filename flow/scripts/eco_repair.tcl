@@ -56,6 +56,7 @@ proc read_extraction {name} {
 # Each summary line starts with "eco:", and the violators go to a report of
 # their own
 proc report_eco {name} {
+    set misses 0
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $::env(REPORTS_DIR)/eco_${name}_electrical.rpt
     foreach corner $::env(CORNERS) {
@@ -69,6 +70,7 @@ proc report_eco {name} {
                     -sort_by_slack] 0] slack] 3]
             }
             puts "eco: $name $check $corner worst $worst ns, [llength $ends] endpoints below zero"
+            incr misses [llength $ends]
         }
     }
     puts "eco: $name slew [sta::max_slew_violation_count] capacitance\
@@ -76,6 +78,10 @@ proc report_eco {name} {
     report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_${name}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_${name}_hold.rpt
     report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $::env(REPORTS_DIR)/eco_${name}_setup.rpt
+    incr misses [sta::max_slew_violation_count]
+    incr misses [sta::max_capacitance_violation_count]
+    incr misses [sta::max_fanout_violation_count]
+    return $misses
 }
 
 # ----------------------------------------------------------------------------
@@ -138,37 +144,7 @@ proc net_pins {block} {
     return $pins
 }
 
-read_extraction input
-report_eco input
-step_done "input extraction"
-
-
-remove_fillers
-set cells_before [cell_states $block]
-set pins_before  [net_pins $block]
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Unchanged nets keep their extracted parasitics. The resizer estimates the
-# nets that it changes from their Steiner trees, with the wire capacitance
-# fitted to sign-off's extraction (layer_rc.tcl).
-source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-est::set_parasitics_src placement
-global_route -start_incremental
-
-repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-report_eco design
-step_done "design repair"
-
-# ----------------------------------------------------------------------------
-# Drivers too weak for their routed nets
-# ----------------------------------------------------------------------------
-# A routed net beside long parallel wires carries several times the
-# capacitance of its Steiner estimate, so repair_design sees no need to
-# buffer it. Every unchanged net that still misses its slew or capacitance
-# limit gets a strong buffer beside its driver, kept from resizing until the
-# timing repair is over.
+# Unchanged nets that still miss their slew or capacitance limit
 proc missed_nets {report block pins_before} {
     set nets [dict create]
     set section ""
@@ -199,163 +175,256 @@ proc missed_nets {report block pins_before} {
     return [dict values $nets]
 }
 
-set drive_buffers {}
-foreach net [missed_nets $::env(REPORTS_DIR)/eco_design_electrical.rpt $block $pins_before] {
-    set name "eco_drive_[llength $drive_buffers]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name $name
-    set_dont_touch [get_cells $name]
-    lappend drive_buffers $name
-}
-utl::info FLW 953 "[llength $drive_buffers] buffers beside weak drivers"
-report_eco drive
-
-# Removing a buffer merges the global routes of its two nets, which a routed
-# net does not have, and stops the router with GRT-0703
-repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-report_eco setup
-step_done "setup repair"
-
-repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-foreach name $drive_buffers {
-    unset_dont_touch [get_cells $name]
-}
-report_eco hold
-step_done "hold repair"
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move; their status is restored afterwards
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# A new cell in a full row has no site to go to while its neighbours are
-# locked (DPL-0036 on 46 buffers of run R15), so the cells within 15 um of
-# each new or resized cell are freed as well.
-#
-# Antenna diodes are never freed, because each protects the pin beside
-# which it stands. Freed, they were the cells that the legalizer gave up
-# first: in run R23, 561 of them went 50 to 279 um along the full macro
-# channels, out of reach of the macro pins that they protect.
-set window [expr {round(15.0 * $dbu)}]
-set bin    [expr {round(30.0 * $dbu)}]
-array set bins {}
-foreach inst $locked {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        continue
-    }
-    set box [$inst getBBox]
-    lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
-}
-set changed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
-        && ![[$inst getMaster] isPad]} {
-        lappend changed $inst
-    }
-}
-set freed 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $window}]
-    set x1 [expr {[$box xMax] + $window}]
-    set y0 [expr {[$box yMin] - $window}]
-    set y1 [expr {[$box yMax] + $window}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-            if {![info exists bins($bx,$by)]} {
-                continue
-            }
-            foreach near $bins($bx,$by) {
-                if {[$near getPlacementStatus] ne "LOCKED"} {
-                    continue
-                }
-                set nbox [$near getBBox]
-                if {[$nbox xMax] >= $x0 && [$nbox xMin] <= $x1
-                    && [$nbox yMax] >= $y0 && [$nbox yMin] <= $y1} {
-                    $near setPlacementStatus PLACED
-                    incr freed
-                }
+# Nets whose wires no longer fit their pins: every net on a cell that is
+# new, resized or moved, and every net whose pins changed
+proc changed_nets {block cells_before pins_before} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
             }
         }
     }
-}
-utl::info FLW 954 "$freed locked cells freed beside [llength $changed] new and resized cells"
-
-# Should a cell still find no site, every cell but the diodes is freed and
-# legalized again
-set places [cell_places $block]
-if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
-    utl::warn FLW 955 "legalization with locked cells failed ($message); every cell freed"
-    foreach inst $locked {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-            $inst setPlacementStatus PLACED
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && !([dict exists $pins_before $name]
+                                   && [dict get $pins_before $name] eq [pin_list $net])} {
+            dict set nets $name $net
         }
     }
-    set places [cell_places $block]
-    if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
-        # A failed legalization here would lose the whole run, so the reach
-        # is widened fourfold once; report_moves names every long move
-        set wide [lmap value $::env(ECO_LEGALIZE_REACH) {expr {4 * $value}}]
-        utl::warn FLW 957 "legalization of every cell failed ($message); reach widened to $wide"
-        detailed_placement -max_displacement $wide
+    return [dict values $nets]
+}
+
+proc remove_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-report_moves $block $places legalization
-check_placement -verbose
-global_connect
-step_done "legalization"
-
-# ----------------------------------------------------------------------------
-# Wires
-# ----------------------------------------------------------------------------
-# The detailed router of this OpenROAD does not take up the routed wires of
-# the database reliably. A wire with an extended point comes back as a
-# diagonal segment (DRT-1010), and with R14's other wires kept, its first
-# pass ended with 657,843 violations against 21,275 when R14 was routed from
-# nothing. Every signal wire is therefore removed, and the whole design is
-# routed again from its global routes, which the incremental global route
-# has renewed for the changed nets.
-set cells_after [cell_states $block]
-set changed_cells 0
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        incr changed_cells
-    }
+    return $count
 }
 
-global_route -end_incremental
-
-set unrouted 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
-}
-utl::info FLW 952 "$changed_cells cells new, resized or moved; wires of $unrouted nets removed"
-step_done "incremental global route"
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
-step_done "detailed route"
+
+read_extraction input
+set misses [report_eco input]
+step_done "input extraction"
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Each round repairs on the extracted nets, reroutes the nets that it
+# changed and extracts again. Nets that a round changed are estimated from
+# Steiner trees until routed, and some come back longer, so a later round
+# repairs them on their routed parasitics.
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+set round 0
+while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
+    incr round
+    set cells_before [cell_states $block]
+    set pins_before  [net_pins $block]
+
+    # ------------------------------------------------------------------------
+    # Repair
+    # ------------------------------------------------------------------------
+    # Unchanged nets keep their extracted parasitics. The resizer estimates
+    # the nets that it changes from their Steiner trees, with the wire
+    # capacitance fitted to sign-off's extraction (layer_rc.tcl).
+    est::set_parasitics_src placement
+    global_route -start_incremental
+
+    repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    report_eco r${round}_design
+    step_done "round $round design repair"
+
+    # A routed net beside long parallel wires carries several times the
+    # capacitance of its Steiner estimate, so repair_design sees no need to
+    # buffer it. Every unchanged net that still misses its slew or
+    # capacitance limit gets a strong buffer beside its driver, kept from
+    # resizing until the timing repair is over.
+    set drive_buffers {}
+    foreach net [missed_nets $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt $block $pins_before] {
+        set name "eco_drive_${round}_[llength $drive_buffers]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name $name
+        set_dont_touch [get_cells $name]
+        lappend drive_buffers $name
+    }
+    utl::info FLW 953 "round $round: [llength $drive_buffers] buffers beside weak drivers"
+    report_eco r${round}_drive
+
+    # Removing a buffer merges the global routes of its two nets, which a
+    # routed net does not have, and stops the router with GRT-0703
+    repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    report_eco r${round}_setup
+    step_done "round $round setup repair"
+
+    repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    foreach name $drive_buffers {
+        unset_dont_touch [get_cells $name]
+    }
+    report_eco r${round}_hold
+    step_done "round $round hold repair"
+
+    # ------------------------------------------------------------------------
+    # Legalization
+    # ------------------------------------------------------------------------
+    # Cells that the repair left alone are locked, so that only new and
+    # resized cells move; their status is restored afterwards
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # A new cell in a full row has no site to go to while its neighbours are
+    # locked (DPL-0036 on 46 buffers of run R15), so the cells within 15 um
+    # of each new or resized cell are freed as well.
+    #
+    # Antenna diodes are never freed, because each protects the pin beside
+    # which it stands. Freed, they were the cells that the legalizer gave up
+    # first: in run R23, 561 of them went 50 to 279 um along the full macro
+    # channels, out of reach of the macro pins that they protect.
+    set window [expr {round(15.0 * $dbu)}]
+    set bin    [expr {round(30.0 * $dbu)}]
+    array unset bins
+    array set bins {}
+    foreach inst $locked {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+            && ![[$inst getMaster] isPad]} {
+            lappend changed $inst
+        }
+    }
+    set freed 0
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $window}]
+        set x1 [expr {[$box xMax] + $window}]
+        set y0 [expr {[$box yMin] - $window}]
+        set y1 [expr {[$box yMax] + $window}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![info exists bins($bx,$by)]} {
+                    continue
+                }
+                foreach near $bins($bx,$by) {
+                    if {[$near getPlacementStatus] ne "LOCKED"} {
+                        continue
+                    }
+                    set nbox [$near getBBox]
+                    if {[$nbox xMax] >= $x0 && [$nbox xMin] <= $x1
+                        && [$nbox yMax] >= $y0 && [$nbox yMin] <= $y1} {
+                        $near setPlacementStatus PLACED
+                        incr freed
+                    }
+                }
+            }
+        }
+    }
+    utl::info FLW 954 "round $round: $freed locked cells freed beside [llength $changed] new and resized cells"
+
+    # Should a cell still find no site, every cell but the diodes is freed
+    # and legalized again
+    set places [cell_places $block]
+    if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
+        utl::warn FLW 955 "legalization with locked cells failed ($message); every cell freed"
+        foreach inst $locked {
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set places [cell_places $block]
+        if {[catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]} {
+            # A failed legalization here would lose the whole run, so the
+            # reach is widened fourfold once; report_moves names every long move
+            set wide [lmap value $::env(ECO_LEGALIZE_REACH) {expr {4 * $value}}]
+            utl::warn FLW 957 "legalization of every cell failed ($message); reach widened to $wide"
+            detailed_placement -max_displacement $wide
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    report_moves $block $places "round $round legalization"
+    check_placement -verbose
+    global_connect
+    step_done "round $round legalization"
+
+    # ------------------------------------------------------------------------
+    # Wires
+    # ------------------------------------------------------------------------
+    # The nets on new, resized or moved cells lose their wires, and the
+    # incremental global route has renewed their guides. In later rounds
+    # every other net keeps its wire and its extracted parasitics.
+    #
+    # The first round removes every signal wire. The detailed router stops
+    # with DRT-1010 (a non-orthogonal segment) on wires at the macro pins as
+    # they are read back from the routed database (trial T10 on R24's
+    # database), while the wires that it has routed in this session are
+    # taken up again, as the diode rounds below have shown since run R23.
+    set nets [changed_nets $block $cells_before $pins_before]
+    global_route -end_incremental
+    if {$round == 1} {
+        set nets {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+    }
+    set unrouted [remove_wires $nets]
+    utl::info FLW 952 "round $round: wires of $unrouted of [llength $nets] nets removed"
+    step_done "round $round incremental global route"
+
+    # ------------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------------
+    # Should the router still stop on the kept wires, every signal wire is
+    # removed and the design is routed again from its global routes
+    if {[catch {detailed_route {*}$route_args} message]} {
+        utl::warn FLW 959 "round $round: detailed route with kept wires failed ($message); every net rerouted"
+        set all {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                lappend all $net
+            }
+        }
+        remove_wires $all
+        detailed_route {*}$route_args
+    }
+    step_done "round $round detailed route"
+
+    read_extraction r${round}
+    set misses [report_eco r${round}]
+    step_done "round $round extraction"
+}
+puts "eco: $misses misses left after $round repair rounds"
 
 # ----------------------------------------------------------------------------
 # Gate diodes

@@ -15,7 +15,7 @@ import time
 # Each stage: the checkout files it reads, the config.mk sections that set
 # it, and the file name prefixes of its results, logs and reports
 STAGES = [
-    ("synth", ["rtl/*.sv", "constraints/*.sdc"],
+    ("synth", ["rtl/*.sv", "constraints/*.sdc", "flow/scripts/layer_rc.tcl"],
      ["Preamble", "Synthesis", "Constraints and corners"], ["1_", "synth_", "mem.json", "clock_period.txt"]),
     ("floorplan", ["flow/scripts/footprint.tcl", "flow/scripts/macro_place.tcl",
                    "flow/scripts/scan_replace.tcl", "flow/scripts/pdn.tcl",
