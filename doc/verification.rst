@@ -691,6 +691,17 @@ are those of the mutants report of each draw.
                   loaded in every cycle                        in every cycle gives the same value.
    ======= ====== ============================================ ============================================================
 
+The write-port stage moved the project's draw by one control mutant. At
+commit a8cd621 (``signoff run signoff/norma_asrc.toml --only
+lock,design,bench,coverage,mutants -j 3``, 335 s for the mutants) the draw
+caught 26 of 30 over all modules and 15 of 20 in control logic (86.7% and
+75.0%). The survivors are 4, 10, 13 and 15 as above, and in control logic
+90 (the register lookup of section 7's mutant 90, not proved equivalent
+this time), 96 and 109 (95 and 108 above), 107 (106 above), and 94, which
+holds the engine's ``w_pending`` at 1. That mutant keeps the engine's unit
+clock request high in every cycle, and as with mutant 106 the gate only
+saves power, so no run sees a difference.
+
 8 Running
 =========
 
