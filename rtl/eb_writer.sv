@@ -557,15 +557,22 @@ module eb_writer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == STATE_FILL) begin
+    // Reset, so that the flops need no tie cell
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_data <= 24'd0;
-        end else if (!wr_req) begin
-            wr_data <= hold_field;
-        end
-        if (fill_load || data_load) begin
-            wr_addr <= {packet_stream, index[6:1]};
-            wr_half <= index[0];
+            wr_addr <= 9'd0;
+            wr_half <= 1'b0;
+        end else begin
+            if (state == STATE_FILL) begin
+                wr_data <= 24'd0;
+            end else if (!wr_req) begin
+                wr_data <= hold_field;
+            end
+            if (fill_load || data_load) begin
+                wr_addr <= {packet_stream, index[6:1]};
+                wr_half <= index[0];
+            end
         end
     end
 

@@ -767,7 +767,9 @@ module pp_engine #(
     // west comb holds macros 0, 2, 4 and 6, with three lanes 0, 1, 3 and 4,
     // as the floorplan places them. Each copy is clocked only for a write
     // into its comb, and the keep attribute stops synthesis from merging
-    // the two copies.
+    // the two copies. The copies take the reset, because a flop without one
+    // needs a tie cell on its reset pin, and the floorplan's cell area has
+    // no room for 68 more.
     localparam logic [7:0] EAST_COMB = (LANES == 2) ? 8'b1010_1010 : 8'b1110_0100;
 
     for (genvar k = 0; k < 2; k++) begin : g_wport
@@ -780,16 +782,22 @@ module pp_engine #(
 
         clock_gate u_gate (
             .clk     (clk),
-            .en      (load),
+            .en      (load || !rst_n),
             .test_en (test_en),
             .gclk    (load_clk)
         );
 
         (* keep *)
-        always_ff @(posedge load_clk) begin
-            w_addr[k] <= wr_addr;
-            w_half[k] <= wr_half;
-            w_data[k] <= wr_data;
+        always_ff @(posedge load_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                w_addr[k] <= 9'd0;
+                w_half[k] <= 1'b0;
+                w_data[k] <= 24'd0;
+            end else begin
+                w_addr[k] <= wr_addr;
+                w_half[k] <= wr_half;
+                w_data[k] <= wr_data;
+            end
         end
     end
 
