@@ -712,7 +712,7 @@ that asked for it.
    a8cd621  The comb copies clocked through a gate of    the design review's read of the write-port stage   pp_engine
             their own, as packed vectors                 (W2), and the mutant prover on the two-clock
                                                          memory that the unpacked copies had become
-   (next)   Reset on the comb copies and on the          the floorplan check of CI at 6b27645: 54.51%       pp_engine,
+   3ffad19  Reset on the comb copies and on the          the floorplan check of CI at 6b27645: 54.51%       pp_engine,
             writer's request fields, which then need no  against 53% within 1.5 points, the 102 flops      eb_writer
             tie cell                                     without reset having taken a tie cell each
    ======== ============================================ ================================================== ========
