@@ -44,6 +44,28 @@ instead of 27, eight of them behind one net, and it has small hold misses
 (-0.10 ns at worst) that R23 did not. The causes of R23's misses and the
 trials that led to R24's flow are in runs/runs.rst, sections 2.25 and 2.26.
 
+### Changes since R24
+
+The figures above and below are R24's, from commit 7c55902. The RTL and the
+flow have changed since, and no run has yet signed off the new tree:
+
+- the elastic-buffer write port is registered at each macro comb (commits
+  74aa7fe, a8cd621 and 3ffad19, the chip specification's sections 6.4 and
+  14.1), with a bench check of every buffer read against the acknowledged
+  writes and an independent read of the change (doc/design_review.rst,
+  section 5);
+- every stage estimates wires with the capacitance fitted to sign-off's
+  extraction, global route keeps less of Metal3 and Metal5 in reserve, and
+  the ECO repairs in two rounds, the second on the routed extraction with
+  the unchanged wires kept (commit 6ef5990; trials T8 to T11, g1 to g3, h1
+  and h2 in runs/runs.rst, section 2.28).
+
+Run R25, one `make signoff NUM_CORES=11 SIGNOFF_ARGS=--record` from a
+clean clone of commit 6ef5990, carries all of this except the resets of
+commit 3ffad19, which CI asked for after R25 had started: without them
+the floorplan's cells take 54.51% of the core, against 53% within 1.5
+points (54.4% with them, CI at 3ffad19's tree).
+
 ## Releases
 
 Releases are named by their commit; the repository carries no tags. Each
