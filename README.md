@@ -64,7 +64,17 @@ Run R25, one `make signoff NUM_CORES=11 SIGNOFF_ARGS=--record` from a
 clean clone of commit 6ef5990, carries all of this except the resets of
 commit 3ffad19, which CI asked for after R25 had started: without them
 the floorplan's cells take 54.51% of the core, against 53% within 1.5
-points (54.4% with them, CI at 3ffad19's tree).
+points (54.4% with them). R25 has no sign-off result yet (runs/runs.rst,
+section 2.29). Its tree met setup and hold on the estimate, its global
+route converged in 13 rounds, and its routed extraction read 1,304 hold
+misses into the macros' data pins, whose clocks came late behind 91
+sg13g2_buf_1 that the tree stage's clock-net repair had used. The first
+ECO round left -0.568 ns of setup and -0.372 ns of hold on its own
+extraction after a detailed route of 2 h 31 min.
+
+CI (`.ci/run`, `NUM_CORES=3`) passed from a clean clone of commit 2a51e16
+in 21 minutes: bench, coverage, mutants (86.7% and 75.0%), the floorplan
+check at 54.4%, gating at 96.9% and the early sign-off run.
 
 ## Releases
 
@@ -151,8 +161,8 @@ Open, each in `signoff/pending` with its figure and cause:
   `pending_t1_value` flops, whose last clock nets are routed 3 to 6 times
   their half-perimeter;
 - `top_layer`, a fault of the command (ports on their bond pads), tried
-  again in R24's run with signoff 1.6d, for which `make top-layer` stands
-  in.
+  again in R24's run and on R24's database in a run of its own with
+  signoff 1.6d, for which `make top-layer` stands in.
 
 The misses of setup, hold and electrical were met by the ECO's own
 estimate and came back when the nets it changed were routed again. A
