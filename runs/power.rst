@@ -482,8 +482,8 @@ high, the power script (run with ``--odb "" --spef ""``) still printed
   so the BIST port's enables are counted but were not exercised.
 - Only the typical corner was run. Power and drop at the slow and fast
   corners, and dynamic drop, were not analysed.
-- All figures are on R14's final database. The flow at this commit has
-  not yet produced a final database.
+- All figures of this section are on R14's final database. Later runs
+  are in sections 11 and 12.
 
 11 R23, the ECO on R15's database
 =================================
