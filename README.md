@@ -64,13 +64,18 @@ Run R25, one `make signoff NUM_CORES=11 SIGNOFF_ARGS=--record` from a
 clean clone of commit 6ef5990, carries all of this except the resets of
 commit 3ffad19, which CI asked for after R25 had started: without them
 the floorplan's cells take 54.51% of the core, against 53% within 1.5
-points (54.4% with them). R25 has no sign-off result yet (runs/runs.rst,
-section 2.29). Its tree met setup and hold on the estimate, its global
-route converged in 13 rounds, and its routed extraction read 1,304 hold
-misses into the macros' data pins, whose clocks came late behind 91
-sg13g2_buf_1 that the tree stage's clock-net repair had used. The first
-ECO round left -0.568 ns of setup and -0.372 ns of hold on its own
-extraction after a detailed route of 2 h 31 min.
+points (54.4% with them). R25 was stopped in its second ECO round, with
+no final database and no sign-off result (runs/runs.rst, section 2.29).
+Its tree met setup and hold on the estimate, its global route converged in
+13 rounds, and its routed extraction read 1,304 hold misses into the
+macros' data pins, whose clocks came late behind 91 sg13g2_buf_1 that the
+tree stage's clock-net repair had used. The ECO's hold delay cells then
+crowded the macro channels: its first detailed route took 2 h 31 min and
+left -0.568 ns of setup and -0.372 ns of hold on its own extraction, and
+its second was still at 1,615 violations when the run was stopped. Trial
+T12, with no buffer smaller than buf_4 on clock nets, cut the routed hold
+misses to 219, but its unit clock gates' requests then missed setup by
+1.46 ns at the tree stage, so that change is not in the flow yet.
 
 CI (`.ci/run`, `NUM_CORES=3`) passed from a clean clone of commit 2a51e16
 in 21 minutes: bench, coverage, mutants (86.7% and 75.0%), the floorplan
