@@ -77,6 +77,10 @@ T12, with no buffer smaller than buf_4 on clock nets, cut the routed hold
 misses to 219, but its unit clock gates' requests then missed setup by
 1.46 ns at the tree stage, so that change is not in the flow yet.
 
+No `make signoff` of the current tree has run to its end. Its flow is
+R25's, so it can be expected to stall the same way in the ECO until the
+clock-net buffers are settled.
+
 CI (`.ci/run`, `NUM_CORES=3`) passed from a clean clone of commit 2a51e16
 in 21 minutes: bench, coverage, mutants (86.7% and 75.0%), the floorplan
 check at 54.4%, gating at 96.9% and the early sign-off run.
@@ -168,6 +172,17 @@ Open, each in `signoff/pending` with its figure and cause:
 - `top_layer`, a fault of the command (ports on their bond pads), tried
   again in R24's run and on R24's database in a run of its own with
   signoff 1.6d, for which `make top-layer` stands in.
+
+Open on the current tree, found by R25 and T12 and not yet closed by a
+run:
+
+- the tree stage's clock-net repair uses sg13g2_buf_1 with the fitted wire
+  capacitance, which delays the macros' clocks and brings about 1,300 hold
+  misses at the routed extraction; forbidding the small buffers (T12) then
+  leaves the unit clock gates' requests 1.46 ns short at the gates beside
+  the clock root;
+- the ECO's hold delay cells crowd the macro channels and slow both of
+  its detailed routes (R25: 2 h 31 min for the first).
 
 The misses of setup, hold and electrical were met by the ECO's own
 estimate and came back when the nets it changed were routed again. A
