@@ -21,8 +21,17 @@ export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
 export VERILOG_TOP_PARAMS  = LANES $(LANES)
 
-# Timing-driven mapping; the default script gives slow logic on this kit
-export ABC_AREA           = 1
+# ABC maps with the platform's speed script. With its area script the loop's
+# 64-bit sums (work_next, work_sum in clk_recovery) came out as ripple carry
+# chains of about 60 gates, 12.6 and 14.4 ns from register to register
+# before placement (ABC buffers included, no wires, slow corner), and run
+# R27 still missed setup on them by 0.69 ns after every repair. With the
+# speed script the same paths take 6.3 and 6.8 ns, and the logic is 1.1%
+# larger before ABC's buffers are removed (812,280 against 803,756 um2).
+# That takes the floorplan's utilization from 54.5% to 54.6%, over the 53%
+# within 1.5 points that check_floorplan.py holds (trial S1 in
+# runs/runs.rst, where the choice is recorded).
+export ABC_AREA           = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Pads are never buffers, and the instantiated clock gate stays out of
@@ -176,14 +185,15 @@ export USE_FILL = 0
 # ECO
 # ============================================================================
 # The finish stage runs the ECO on the routed database (eco.tcl and
-# eco_repair.tcl): extraction, then up to ECO_ROUNDS rounds of repair of
-# slew, capacitance, setup and hold on the extracted nets, legalization, a
-# detailed route of the changed nets and extraction again, and a diode
-# beside each gate left over its antenna ratio. It reads its own extraction
-# at the corners of sign-off's: capacitance scaled by 1.12 at the slow
-# corner and 0.88 at the fast one, resistance as extracted
+# eco_repair.tcl): extraction, then ECO_ROUNDS rounds of repair of slew,
+# capacitance, setup and hold on the extracted nets, legalization, a
+# detailed route of the changed nets and extraction again, with a diode
+# beside each gate left over its antenna ratio both before the last round
+# and after it. It reads its own extraction at the corners of sign-off's:
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
+# resistance as extracted
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
-export ECO_ROUNDS    = 2
+export ECO_ROUNDS    = 3
 
 # Nets that the ECO buffers are estimated from Steiner trees until they are
 # routed, and routed nets come out longer, so slew and capacitance are
@@ -205,3 +215,12 @@ export ECO_LEGALIZE_REACH = 350 100
 export ECO_MOVE_REPORT    = 50
 
 export ECO_DIODE_ROUNDS = 3
+
+# A pin left over its slew limit farther than ECO_FAR_LOAD um from its
+# driver gets a buffer beside it, driving the loads of its net within
+# ECO_LOAD_SPAN um; every other miss a buffer beside its driver. A register
+# clock pin over ECO_CLOCK_PIN_SLEW ns at the slow corner gets a larger
+# driver (eco_repair.tcl gives the bound's reason).
+export ECO_FAR_LOAD       = 150
+export ECO_LOAD_SPAN      = 40
+export ECO_CLOCK_PIN_SLEW = 0.20

@@ -144,9 +144,10 @@ proc net_pins {block} {
     return $pins
 }
 
-# Unchanged nets that still miss their slew or capacitance limit
-proc missed_nets {report block pins_before} {
-    set nets [dict create]
+# Pins of unchanged nets that still miss their slew or capacitance limit,
+# as {net pin section} triples, the pin being the one that the report names
+proc missed_pins {report block pins_before} {
+    set missed {}
     set section ""
     set file [open $report]
     foreach line [split [read $file] \n] {
@@ -160,7 +161,8 @@ proc missed_nets {report block pins_before} {
         if {$inst eq "NULL"} {
             error "$report: no instance $inst_name"
         }
-        set net [[$inst findITerm $pin_name] getNet]
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
         set name [$net getName]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"
@@ -169,10 +171,136 @@ proc missed_nets {report block pins_before} {
             || [dict get $pins_before $name] ne [pin_list $net]} {
             continue
         }
-        dict set nets $name $net
+        lappend missed [list $net $iterm $section]
     }
     close $file
-    return [dict values $nets]
+    return $missed
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The timing pin of a database pin, named as the database names it
+# (instance names with their brackets escaped, pin names without)
+proc iterm_pin {iterm} {
+    set name [iterm_name $iterm]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco: no timing pin $name"
+    }
+    return $pin
+}
+
+proc manhattan_um {iterm0 iterm1} {
+    lassign [$iterm0 getAvgXY] ok0 x0 y0
+    lassign [$iterm1 getAvgXY] ok1 x1 y1
+    if {!$ok0 || !$ok1} {
+        error "eco: no location for [iterm_name $iterm0] or [iterm_name $iterm1]"
+    }
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+}
+
+# A pin that misses its slew limit at the far end of a long wire is served
+# by a buffer beside it, since a stronger driver does not shorten the wire
+# (run R27: g_ebuf[2] A_DIN[34] and g_ebuf[6] A_ADDR[7] came back at
+# 0.61 ns against 0.595 ns after a buffer beside their drivers was routed).
+# Every other miss gets a strong buffer beside its driver. The buffers are
+# kept from resizing and removal until the timing repair is over.
+proc electrical_buffers {report block pins_before round} {
+    set names {}
+    set drive [dict create]
+    set far [dict create]
+    foreach item [missed_pins $report $block $pins_before] {
+        lassign $item net iterm section
+        set driver [$net getFirstOutput]
+        if {$section eq "slew" && [$iterm isInputSignal]
+            && [manhattan_um $driver $iterm] > $::env(ECO_FAR_LOAD)} {
+            dict lappend far [$net getName] $iterm
+        } else {
+            dict set drive [$net getName] $net
+        }
+    }
+    dict for {name net} $drive {
+        if {[dict exists $far $name]} {
+            dict unset far $name
+        }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+                        -buffer_name "eco_drive_${round}_"]
+        lappend names [get_full_name $buffer]
+    }
+    set loads 0
+    dict for {name iterms} $far {
+        set net [[lindex $iterms 0] getNet]
+        set taken [dict create]
+        foreach iterm $iterms {
+            if {[dict exists $taken [iterm_name $iterm]]} {
+                continue
+            }
+            # the pin and every other load of the net within ECO_LOAD_SPAN
+            set group {}
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && ![dict exists $taken [iterm_name $other]]
+                    && [manhattan_um $iterm $other] <= $::env(ECO_LOAD_SPAN)} {
+                    dict set taken [iterm_name $other] 1
+                    lappend group [iterm_pin $other]
+                }
+            }
+            lassign [$iterm getAvgXY] ok x y
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                            -load_pins $group -buffer_name "eco_load_${round}_" \
+                            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
+            lappend names [get_full_name $buffer]
+            incr loads
+        }
+    }
+    foreach buffer $names {
+        set cell [get_cells -quiet $buffer]
+        if {[llength $cell] != 1} {
+            error "eco: no buffer $buffer after insert_buffer"
+        }
+        set_dont_touch $cell
+    }
+    utl::info FLW 953 "round $round: [expr {[llength $names] - $loads}] buffers beside drivers, $loads beside far loads"
+    return $names
+}
+
+# A register clock pin whose slew at the slow corner is over
+# ECO_CLOCK_PIN_SLEW gets a larger buffer ahead of it. Sign-off bounds the
+# clock pin slew at the typical corner (150 ps), where run R27's pins slewed
+# 1.41 to 1.74 times faster than at the slow corner, so 0.20 ns at the slow
+# corner keeps each pin within 142 ps at the typical one. Run R27's one pin
+# over (w_data[12], 218 ps typical, 378 ps slow) hung on a sg13g2_buf_4
+# that repair_clock_nets had put on a 435 um clock wire.
+proc clock_pin_drivers {round} {
+    set larger [dict create sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 \
+                    sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+    set resized [dict create]
+    set left 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        set cell [get_property $inst ref_name]
+        if {[dict exists $resized $name]} {
+            continue
+        }
+        if {![dict exists $larger $cell]} {
+            utl::warn FLW 960 "round $round: clock pin [get_full_name $pin] slews\
+                [format %.3f $slew] ns behind $name ($cell), which has no larger size"
+            incr left
+            continue
+        }
+        replace_cell $inst [dict get $larger $cell]
+        dict set resized $name 1
+        puts [format "eco: round %d clock pin %s slews %.3f ns, %s resized from %s to %s" \
+            $round [get_full_name $pin] $slew $name $cell [dict get $larger $cell]]
+    }
+    utl::info FLW 961 "round $round: [dict size $resized] clock drivers resized, $left clock pins left over"
 }
 
 # Nets whose wires no longer fit their pins: every net on a cell that is
@@ -233,9 +361,8 @@ remove_fillers
 # Steiner trees until routed, and some come back longer, so a later round
 # repairs them on their routed parasitics.
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-set round 0
-while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
-    incr round
+proc repair_round {round} {
+    global block dbu route_args
     set cells_before [cell_states $block]
     set pins_before  [net_pins $block]
 
@@ -255,16 +382,11 @@ while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
     # A routed net beside long parallel wires carries several times the
     # capacitance of its Steiner estimate, so repair_design sees no need to
     # buffer it. Every unchanged net that still misses its slew or
-    # capacitance limit gets a strong buffer beside its driver, kept from
-    # resizing until the timing repair is over.
-    set drive_buffers {}
-    foreach net [missed_nets $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt $block $pins_before] {
-        set name "eco_drive_${round}_[llength $drive_buffers]"
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name $name
-        set_dont_touch [get_cells $name]
-        lappend drive_buffers $name
-    }
-    utl::info FLW 953 "round $round: [llength $drive_buffers] buffers beside weak drivers"
+    # capacitance limit gets a buffer (electrical_buffers), and every
+    # register clock pin over its bound a larger driver.
+    set drive_buffers [electrical_buffers $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt \
+                           $block $pins_before $round]
+    clock_pin_drivers $round
     report_eco r${round}_drive
 
     # Removing a buffer merges the global routes of its two nets, which a
@@ -432,8 +554,8 @@ while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
     read_extraction r${round}
     set misses [report_eco r${round}]
     step_done "round $round extraction"
+    return $misses
 }
-puts "eco: $misses misses left after $round repair rounds"
 
 # ----------------------------------------------------------------------------
 # Gate diodes
@@ -442,46 +564,71 @@ puts "eco: $misses misses left after $round repair rounds"
 # macro channels (DPL-0036), and run R20 kept the same 67 nets over their
 # ratio through five of its rounds.
 source $::env(FLOW_SCRIPTS)/eco_diodes.tcl
-set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
-set round 0
-while {[set antenna_nets [check_antennas -report_file $antenna_report]] > 0
-       && $round < $::env(ECO_DIODE_ROUNDS)} {
-    incr round
-    global_route -start_incremental
-    set diodes [add_gate_diodes $block $antenna_report]
-    utl::info FLW 956 "[llength $diodes] diodes beside gates over their antenna ratio"
-    global_connect
+proc diode_rounds {pass} {
+    global block route_args
+    set antenna_report $::env(REPORTS_DIR)/eco_antennas_$pass.log
+    set round 0
+    while {[set antenna_nets [check_antennas -report_file $antenna_report]] > 0
+           && $round < $::env(ECO_DIODE_ROUNDS)} {
+        incr round
+        global_route -start_incremental
+        set diodes [add_gate_diodes $block $antenna_report]
+        utl::info FLW 956 "[llength $diodes] diodes beside gates over their antenna ratio"
+        global_connect
 
-    # Only the new diodes move
-    set new [dict create]
-    foreach name $diodes {
-        dict set new $name 1
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+        # Only the new diodes move
+        set new [dict create]
+        foreach name $diodes {
+            dict set new $name 1
         }
-    }
-    set places [cell_places $block]
-    set failed [catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    if {$failed} {
-        utl::warn FLW 957 "gate diodes of round $round found no site ($message); removed"
-        remove_gate_diodes $block $diodes
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        set places [cell_places $block]
+        set failed [catch {detailed_placement -max_displacement $::env(ECO_LEGALIZE_REACH)} message]
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        if {$failed} {
+            utl::warn FLW 957 "gate diodes of round $round found no site ($message); removed"
+            remove_gate_diodes $block $diodes
+            global_route -end_incremental
+            break
+        }
+        report_moves $block $places "diode round $round"
+        check_placement -verbose
         global_route -end_incremental
-        break
+        detailed_route {*}$route_args
+        step_done "gate diode round $round"
     }
-    report_moves $block $places "diode round $round"
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route {*}$route_args
-    step_done "gate diode round $round"
+    puts "eco: $antenna_nets nets over their antenna ratio after $round gate diode rounds ($pass)"
+    return $antenna_nets
 }
-puts "eco: $antenna_nets nets over their antenna ratio after $round gate diode rounds"
+
+# ----------------------------------------------------------------------------
+# Sequence
+# ----------------------------------------------------------------------------
+# The repair rounds but the last, gate diodes, the last repair round and gate
+# diodes again for the nets that it rerouted. The diodes and their routes
+# move loads too: in run R27, whose diodes came after every repair round,
+# w_data[3] went over its capacitance limit (315 fF against 300 fF) in the
+# diode rounds, after the last round's extraction had it within.
+set round 0
+while {$misses > 0 && $round < $::env(ECO_ROUNDS) - 1} {
+    incr round
+    set misses [repair_round $round]
+}
+diode_rounds first
+if {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
+    incr round
+    set misses [repair_round $round]
+}
+puts "eco: $misses misses left after $round repair rounds"
+diode_rounds last
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
