@@ -144,3 +144,8 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
 }
 utl::info FLW 904 "$port_nets port nets kept out of repair"
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/tie_cells.tcl

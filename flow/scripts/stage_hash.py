@@ -17,7 +17,8 @@ import time
 STAGES = [
     ("synth", ["rtl/*.sv", "constraints/*.sdc", "flow/scripts/layer_rc.tcl"],
      ["Preamble", "Synthesis", "Constraints and corners"], ["1_", "synth_", "mem.json", "clock_period.txt"]),
-    ("floorplan", ["flow/scripts/footprint.tcl", "flow/scripts/macro_place.tcl",
+    ("floorplan", ["flow/scripts/footprint.tcl", "flow/scripts/tie_cells.tcl",
+                   "flow/scripts/macro_place.tcl",
                    "flow/scripts/scan_replace.tcl", "flow/scripts/pdn.tcl",
                    "flow/scripts/make_tracks.tcl"],
      ["Floorplan"], ["2_"]),
