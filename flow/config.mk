@@ -28,9 +28,10 @@ export VERILOG_TOP_PARAMS  = LANES $(LANES)
 # R27 still missed setup on them by 0.69 ns after every repair. With the
 # speed script the same paths take 6.3 and 6.8 ns, and the logic is 1.1%
 # larger before ABC's buffers are removed (812,280 against 803,756 um2),
-# which alone took the floorplan's utilization from 54.5% to 54.6%, over the
+# which alone took the floorplan's utilization from 54.4% to 54.6%, over the
 # 53% within 1.5 points that check_floorplan.py holds. The macro pins' shared
-# tie cells (Floorplan below) take it to 54.4% (trial S1 in runs/runs.rst).
+# tie cells (Floorplan below) take it back within (trial S1 in
+# runs/runs.rst).
 export ABC_AREA           = 0
 export REMOVE_ABC_BUFFERS = 1
 
@@ -90,10 +91,13 @@ export DONT_BUFFER_PORTS   = 1
 
 # Tie cells come from tie_cells.tcl, at the end of footprint.tcl: one for
 # each standard-cell pin, as the flow's repair_tie_fanout gives, and one for
-# up to TIE_MACRO_GROUP neighbouring constant pins of a macro (60 cells for
-# 1,441 macro pins, where one for each pin took 10,025 um2 in the channels)
+# up to TIE_MACRO_GROUP neighbouring constant pins of a macro within
+# TIE_MACRO_SPAN um (the BIST port's pins of a polarity stand 11.24 um
+# apart), where one for each of the 1,441 macro pins took 10,458 um2 in the
+# channels
 export SKIP_REPAIR_TIE_FANOUT = 1
-export TIE_MACRO_GROUP        = 32
+export TIE_MACRO_GROUP        = 4
+export TIE_MACRO_SPAN         = 40
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl

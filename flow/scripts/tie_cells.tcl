@@ -9,8 +9,11 @@
 # on them gets a tie cell of its own, as the flow's repair gives it. The
 # macro pins on them (each SRAM's BIST port and delay pins, which the design
 # holds constant) share one tie cell among up to TIE_MACRO_GROUP neighbouring
-# pins of the same macro, taken in their order along the macro's pin edge.
-# One cell per macro pin put about 1,400 tie cells in the macro channels.
+# pins of the same macro within TIE_MACRO_SPAN um, taken in their order
+# along the macro's pin edge. One cell per macro pin put 1,441 tie cells in
+# the macro channels. A tie cell for up to 32 pins of a macro (run R29's
+# commit) drove nets across 350 um of the pin edge, whose far pins slewed
+# 2 to 3.5 ns at the slow corner, which no repair takes on a tie net.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -46,8 +49,17 @@ proc pin_key {iterm} {
     return [list [$box xMin] [$box yMin]]
 }
 
+# Distance between two pins of one macro, in um
+proc pin_span {iterm0 iterm1} {
+    lassign [pin_key $iterm0] x0 y0
+    lassign [pin_key $iterm1] x1 y1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+}
+
 set ::tie_index 0
 set group $::env(TIE_MACRO_GROUP)
+set span  $::env(TIE_MACRO_SPAN)
 foreach {master_name port prefix} [list \
         {*}$::env(TIEHI_CELL_AND_PORT) tie_hi \
         {*}$::env(TIELO_CELL_AND_PORT) tie_lo] {
@@ -93,11 +105,18 @@ foreach {master_name port prefix} [list \
                 if {$ax != $bx} { return [expr {$ax < $bx ? -1 : 1}] }
                 return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
             }}} $iterms]
-            for {set first 0} {$first < [llength $sorted]} {incr first $group} {
-                new_tie $block $master $port $prefix \
-                    [lrange $sorted $first [expr {$first + $group - 1}]]
-                incr macro_ties
+            set run {}
+            foreach iterm $sorted {
+                if {[llength $run] > 0 && ([llength $run] >= $group
+                        || [pin_span [lindex $run 0] $iterm] > $span)} {
+                    new_tie $block $master $port $prefix $run
+                    incr macro_ties
+                    set run {}
+                }
+                lappend run $iterm
             }
+            new_tie $block $master $port $prefix $run
+            incr macro_ties
             incr macro_pins [llength $sorted]
         }
         # The synthesized tie cell is left without loads
