@@ -206,7 +206,7 @@ proc manhattan_um {iterm0 iterm1} {
 # (run R27: g_ebuf[2] A_DIN[34] and g_ebuf[6] A_ADDR[7] came back at
 # 0.61 ns against 0.595 ns after a buffer beside their drivers was routed).
 # Every other miss gets a strong buffer beside its driver. The buffers are
-# kept from resizing and removal until the timing repair is over.
+# kept from resizing and removal through the setup repair.
 proc electrical_buffers {report block pins_before round} {
     set names {}
     set drive [dict create]
@@ -404,10 +404,13 @@ proc repair_round {round} {
     report_eco r${round}_setup
     step_done "round $round setup repair"
 
-    repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    # The buffers are released before hold repair: in run R30 hold repair
+    # stopped with RSZ-3009 ("insertBufferBeforeLoads: no loads specified")
+    # on a net whose one load was a held buffer
     foreach name $drive_buffers {
         unset_dont_touch [get_cells $name]
     }
+    repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     report_eco r${round}_hold
     step_done "round $round hold repair"
 
