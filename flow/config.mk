@@ -226,7 +226,11 @@ export ECO_HOLD_MARGIN  = 0.05
 export ECO_LEGALIZE_REACH = 350 100
 export ECO_MOVE_REPORT    = 50
 
-export ECO_DIODE_ROUNDS = 3
+# Gate diode rounds of each pass, which stop early once no net is over its
+# ratio. Run R31's last pass added 11, 3 and 1 diodes and left one net over
+# (u_core.cf_bank[0] at a hold cell's input, 277.75 against 200 on Metal2),
+# as sign-off found it too.
+export ECO_DIODE_ROUNDS = 5
 
 # A pin left over its slew limit farther than ECO_FAR_LOAD um from its
 # driver gets a buffer beside it, driving the loads of its net within

@@ -375,6 +375,20 @@ proc repair_round {round} {
     est::set_parasitics_src placement
     global_route -start_incremental
 
+    # From the second round on, the pins that the last routed extraction read
+    # over their limits get their buffers (electrical_buffers) before the
+    # electrical repair. In run R31 that repair buffered A_BIST_EN of the west
+    # comb's macros on its estimate in every round, which kept the net out of
+    # the buffers after it, and each route brought its four pins back over
+    # their 1.0 ns slew limit (1.68 ns at the slow corner). On R31's final
+    # database the buffers alone cleared its four slew and two capacitance
+    # misses on the estimate with setup and hold unchanged (trial E2).
+    set routed_buffers {}
+    if {$round > 1} {
+        set routed_buffers [electrical_buffers \
+            $::env(REPORTS_DIR)/eco_r[expr {$round - 1}]_electrical.rpt $block $pins_before ${round}a]
+    }
+
     repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     report_eco r${round}_design
     step_done "round $round design repair"
@@ -384,8 +398,9 @@ proc repair_round {round} {
     # buffer it. Every unchanged net that still misses its slew or
     # capacitance limit gets a buffer (electrical_buffers), and every
     # register clock pin over its bound a larger driver.
-    set drive_buffers [electrical_buffers $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt \
-                           $block $pins_before $round]
+    set drive_buffers [concat $routed_buffers \
+        [electrical_buffers $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt \
+             $block $pins_before $round]]
     clock_pin_drivers $round
     report_eco r${round}_drive
 
