@@ -14,7 +14,8 @@ Norma-ASRC is a complete die in IHP SG13G2, 3118.5 um square, with a 72-pad
 ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
-holds 14 SRAM macros and about 49,000 standard cells in one flat level,
+holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
+cells (run R31) in one flat level,
 ``norma_asrc``. Function, ports and registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
@@ -436,25 +437,24 @@ come with them.
 =============
 
 The design is not signed off. The open items of the sign-off configuration
-stand as listed below, with the figures and causes of run R27,
-``make signoff`` in a clean checkout of commit 7eb875d whose build folder
-held run R26's results up to detailed route (the same inputs at both
-commits; runs/runs.rst, section 2.31). The file signoff/pending carries the
-same items.
+stand as listed below, with the figures and causes of run R31,
+``make signoff`` in a clean checkout of commit 332ca4a whose build folder
+held run R30's results up to detailed route (the same inputs at both
+commits; runs/runs.rst, sections 2.32 and 2.33). Setup, hold and every
+clock item are met in every mode and corner on R31. The file
+signoff/pending carries the same items.
 
-.. table:: Open items, run R27
+.. table:: Open items, run R31
 
    ============ ==========================================================================================
    Item         Figure and cause
    ============ ==========================================================================================
-   slack        func and bist setup -0.69 ns at the slow corner on 32 of 21,369 endpoints, the worst of
-                them the clock recovery's 64-bit ``work_next`` and ``work_sum`` carry paths; hold met in
-                every mode and corner
-   electrical   3 slew misses at the slow corner (elastic-buffer macro inputs, 0.609 ns against 0.595 ns)
-                and 1 capacitance miss (the write port's ``w_data[3]``, 315 fF against 300 fF), none at
-                the typical or fast corner; no fanout miss
-   clocks       1 of 9,359 clock pins over 150 ps at the typical corner, the write port's ``w_data[12]``
-                at 218 ps; the ``pkt_clk`` port skew passes
+   antenna      1 net over its antenna ratio, ``u_core.cf_bank[0]`` on Metal2 at the input of a hold
+                cell (277.75 against 200), left after the ECO's last gate diode rounds
+   electrical   ``A_BIST_EN`` of elastic buffers 0, 2 and 4 and coefficient bank 0, one net along the west
+                comb, over its 1.00 ns slew limit in every mode (1.676 ns slow, 1.376 ns typical,
+                1.147 ns fast), and 2 drivers over 300 fF at the slow corner (331.8 and 311.3 fF) and 1
+                at typical (302.4 fF); no fanout miss
    routing      sign-off's top-layer item counts the 40 signal ports on their bond pads (TopMetal2)
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads

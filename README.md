@@ -6,13 +6,13 @@ network FPGA over an 8-bit packet port, recovers each sender's sample rate
 against the house frame sync, resamples every channel with a 64-tap, 64-phase
 polyphase filter at 120 MHz, and plays the result on eight TDM8 lines locked
 to the house bit clock. The chip is one flat level, `norma_asrc`, with 14 SRAM
-macros and about 49,000 standard cells in a 72-pad ring on a 3.12 mm square
-die.
+macros and about 41,000 standard cells besides buffers and tie cells in a
+72-pad ring on a 3.12 mm square die.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R27's final database
-(`6_final.odb` of the variant `base`, commit 7eb875d). Standard cells are
+The picture was drawn by `make layout-image` from run R31's final database
+(`6_final.odb` of the variant `base`, commit 332ca4a). Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
@@ -23,86 +23,82 @@ builder moves the gates from their row under the pad towards their flops
 
 ## State of the design
 
-The design is not signed off. The best routed database is run R27,
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of commit
-7eb875d (runs/runs.rst, sections 2.30 and 2.31). Its build folder started
-with the results of run R26's stages up to detailed route: R26 is the same
-command at commit c905b85 from an empty build folder, and the flow inputs
-of the two commits differ only in the finish stage's ECO script
-(`eco_repair.tcl`), so `stage_hash.py` kept those
-stages by their inputs' content and R27 rebuilt the ECO, the GDS, the fill,
-the sign-off and the own checks. Its verdict:
+The design is not signed off. The best routed database is run R31,
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
+commit 332ca4a (runs/runs.rst, sections 2.32 and 2.33). Its build folder
+was run R30's: R30 is the same command at commit 3c2d969 from an empty
+build folder, which stopped in its ECO; the flow inputs of the two commits
+differ only in the ECO script (`eco_repair.tcl`), so `stage_hash.py` kept
+R30's stages up to detailed route by their inputs' content and R31 rebuilt
+the ECO, the GDS, the fill, the sign-off and the own checks. Its verdict:
 
-    SIGNOFF OPEN norma_asrc (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: antenna, slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-What stays open on R27, each row in `signoff/pending`:
+`slack` and `clocks` failed only on their pending rows of run R27, under
+which nothing failed any more: setup (+0.078 ns), hold (+0.029 ns) and every
+clock item are met in every mode and corner, and both rows were removed.
+`signoff run --only slack,clocks,antenna,electrical` on R31's results with
+the rows as they now stand is in runs/runs.rst, section 2.33.
 
-- setup -0.69 ns at the slow corner on 32 endpoints; the worst paths of
-  sign-off's report are the clock recovery's 64-bit `work_next` and
-  `work_sum` carry paths, and a reload of the final database with
-  sign-off's SPEF, outside sign-off, found 22 `work_next` and 10 `work_sum`
-  endpoints below zero;
-- three macro input pins 0.01 ns over their slew limit and one write-port
-  register (`w_data[3]`) at 315 fF against 300 fF, at the slow corner only;
-- one clock pin (`w_data[12]`) at 218 ps against 150 ps at the typical
-  corner;
+What stays open on R31, each row in `signoff/pending`:
+
+- antenna: one net, `u_core.cf_bank[0]`, over its ratio on Metal2 at the
+  input of a hold cell (277.75 against 200), left after the ECO's last
+  three gate diode rounds;
+- electrical: `A_BIST_EN` of four west-comb macros, one net that a buf_8
+  drives along about 1.3 mm of the comb, at 1.676 ns against 1.00 ns at
+  the slow corner (1.376 ns typical, 1.147 ns fast), and two drivers at
+  331.8 fF and 311.3 fF against 300 fF at the slow corner (one at typical);
 - `top_layer`, the command's count of the ports on their bond pads (a
   `tool:` row).
 
-Hold is met in every mode and corner (+0.018 ns), for the first time since
-run R23, and DRC, LVS, antenna, IR drop and power pass. Against R24 (the
-best run before, commit 7c55902), the setup miss went from -1.53 ns to
--0.69 ns, the slew and capacitance misses at the slow corner from 14 and 5
-to 3 and 1, and the clock pins over 150 ps from 6 to 1. R26, with the same
-database before the ECO, ended at -1.80 ns behind a chain of 50 buffers that
-its ECO's setup repair had strung on the same carry logic, which R27's ECO
-no longer does.
+Setup, hold and the clocks close for the first time: against R27 (commit
+7eb875d), setup went from -0.69 ns on 32 endpoints to +0.078 ns, hold stays
+met (+0.029 ns; R27: +0.018 ns), and the clock pins over 150 ps from one to none
+(worst 102 ps). DRC with density, LVS, IR drop, power and the nine own
+checks pass. R31 is not a release: its verdict is not open on the `tool:`
+row alone.
 
-### Changes since R24
+### Changes since R27
 
-The RTL and the flow have changed since R24:
+- synthesis maps with ABC's speed script (commit 99d89a7, trial S1): with
+  the area script the loop's two 64-bit sums were ripple chains of about 60
+  cells, 12.6 and 14.4 ns before placement, which R27 missed by 0.69 ns;
+  with the speed script they take 6.3 and 6.8 ns;
+- tie cells come from `tie_cells.tcl` at the floorplan: one for each
+  standard-cell pin as before, and one for up to four neighbouring constant
+  macro pins within 40 um (commits d5ce6ed and 3c2d969, trial S1b), which
+  takes the floorplan's utilization from 54.6% with the speed script back to
+  54.5%, within the 53% and 1.5 points that the floorplan check holds;
+- the ECO gives a pin over its slew limit far from its driver a buffer
+  beside the pin, every other miss a buffer beside its driver, and a
+  register clock pin over 0.20 ns at the slow corner a larger driver; its
+  buffers are held from resizing through setup repair, which R26's and
+  R27's ECO had meant but never did; and it repairs in three rounds with
+  gate diodes before the last and after it (commits 99d89a7 and 332ca4a,
+  trial E1).
 
-- the elastic-buffer write port is registered at each macro comb (commits
-  74aa7fe, a8cd621 and 3ffad19, the chip specification's sections 6.4 and
-  14.1), with a bench check of every buffer read against the acknowledged
-  writes and an independent read of the change (doc/design_review.rst,
-  section 5);
-- every stage estimates wires with the capacitance fitted to sign-off's
-  extraction, global route keeps less of Metal3 and Metal5 in reserve, and
-  the ECO repairs in two rounds, the second on the routed extraction with
-  the unchanged wires kept (commit 6ef5990; trials T8 to T11, g1 to g3, h1
-  and h2 in runs/runs.rst, section 2.28);
-- no buffer smaller than buf_4 on clock nets (commit e3b024f), after run
-  R25's routed extraction read 1,304 hold misses behind 91 sg13g2_buf_1 on
-  clock nets (section 2.29; trial T12: 219);
-- chains of single-fanout rebuffer cells that setup repair strings in
-  series (49 sg13g2_buf_1 on one carry path) are removed after each setup
-  repair before routing (commit 7fdb65e);
-- the repeaters that placement's repair left on the unit gates' enables,
-  towards where the gates stood before the tree builder moved them, are
-  removed after the tree is built (commit e68c1f6);
-- the registers of the ungated core_clk tree (reset and FIFO
-  synchronizers) take their clock at the units' arrival, so that hold
-  repair no longer delays the shared reset net (commit c905b85; trial
-  T13b, section 2.30);
-- the ECO's setup repair inserts no buffer (commit 7eb875d), since a routed
-  ECO cannot take a chain out again.
+After R31, commit cf7a838 gives the ECO's buffers, from its second round
+on, to the pins that the last routed extraction read over their limits
+(trial E2: on R31's final database they clear its six electrical misses on
+the estimate), and each gate diode pass up to five rounds. No full run has
+taken these yet.
 
-The runs of this session: trials T13 and T13b judged the tree-stage changes
-on saved databases (setup -1.46 ns to -0.61 ns at the tree stage, every
-clock gating check and reset bound met), R26 and R27 are in section 2.31.
-CI (`.ci/run`, `NUM_CORES=2`, empty HOME) passed from a clean clone of
-commit 5ca7bc1, which carries R27's pending rows, in 17.5 minutes (and of
-commit e851682 in 20): bench, coverage, mutants (86.7% and 75.0%), the
-floorplan check, gating and the early sign-off run.
+The runs of this session: R28 (commit 99d89a7) and R29 (d5ce6ed) were
+stopped in detailed route, each when a trial justified the next change;
+R30 (3c2d969) stopped in its ECO's first hold repair (RSZ-3009 on a net
+whose one load was a held buffer); R31 is above. CI (`.ci/run`,
+`NUM_CORES=2`, empty HOME) passed from a clean clone of commit 3c2d969 in
+16 minutes (and of d5ce6ed in 16): bench, coverage, mutants (86.7% and
+75.0%), the floorplan check, gating and the early sign-off run.
 
 ## Releases
 
 Releases are named by their commit; the repository carries no tags. Each
 row names the run whose database the release holds and the verdict of its
 sign-off run. No release 1.1 has been made: it waits for a verdict whose
-only open item is the `tool:` row of the top layer, and neither R24 nor
-R27 is one.
+only open item is the `tool:` row of the top layer, and none of R24, R27
+and R31 is one.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
@@ -119,74 +115,71 @@ commit 63a741e end that.
 
 ## Targets and results
 
-Each target against run R27, from the sign-off run and the own checks of
-its `make signoff` at commit 7eb875d ("10 passed, 0 failed": the sign-off
-run, whose open items all stand in `signoff/pending`, and the nine own
-checks; typical corner with sign-off's extracted SPEF for power). R24's
-figures are in runs/runs.rst, section 2.27, release 1.0's (run R15) in
-section 2.18.
+Each target against run R31, from the sign-off run and the own checks of
+its `make signoff` at commit 332ca4a ("9 passed, 1 failed": the nine own
+checks passed, and the failure is the sign-off verdict above; typical
+corner with sign-off's extracted SPEF for power). R27's figures are in
+runs/runs.rst, section 2.31, release 1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R27 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R27 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R27 | met |
-| Cells | at most 60,000 | 48,787 logic cells | sign-off `size`, R27 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R27 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R27 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R27 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R27 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.4% | `check-floorplan-final`, R27 | met |
-| Setup, every mode, slow corner | at least 0 | -0.69 ns, 32 endpoints, the loop's carry paths (R24: -1.53 ns, 11) | sign-off `slack`, R27 | open |
-| Hold, every mode and corner | at least 0 | met, +0.018 ns (R24: -0.10 ns) | sign-off `slack`, R27 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 slew, 1 capacitance, 0 fanout misses at the slow corner, none at typical or fast (R24: 14, 5, 0) | sign-off `electrical`, R27 | open |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | both passed | sign-off `clocks`, R27 | met |
-| Clock slew, typical corner | at most 150 ps | 1 of 9,359 pins over, 218 ps (R24: 6, 340 ps) | sign-off `clocks`, R27 | open |
-| Static IR drop, sign-off | 1.6% at its workload | 0.54% at 34.2 mW | sign-off `ir`, R27 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 1.04%, VSS 0.68% at 63.1 mW | `make ir-drop`, R27 | met |
-| Idle cell power | at most 15% of full load | 10.5% of 44.9 mW | `make power`, R27 | met |
-| Partial cell power | at most 40% of full load | 36.5% | `make power`, R27 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R27 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R27 | met |
-| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R27 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R27 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R27 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R27 | met |
-| Antenna, LVS | clean | antenna passed, LVS 26 of 26 | sign-off, R27 | met |
-| DRC | clean, no waiver | passed, with density | sign-off `drc`, R27 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R31 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R31 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R31 | met |
+| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R31 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R31 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R31 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R31 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R31 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R31 | met |
+| Setup, every mode, slow corner | at least 0 | +0.078 ns (R27: -0.69 ns, 32 endpoints) | sign-off `slack`, R31 | met |
+| Hold, every mode and corner | at least 0 | +0.029 ns (R27: +0.018 ns) | sign-off `slack`, R31 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance misses at the slow corner, 4 and 1 at typical, 3 and 0 at fast, no fanout miss (R27: 3 and 1 at the slow corner only) | sign-off `electrical`, R31 | open |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.229 ns; 0.785 ns | sign-off `clocks`, R31 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 102 ps (R27: 1, 218 ps) | sign-off `clocks`, R31 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R31 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.65% at 63.8 mW | `make ir-drop`, R31 | met |
+| Idle cell power | at most 15% of full load | 10.3% of 45.4 mW | `make power`, R31 | met |
+| Partial cell power | at most 40% of full load | 36.5% | `make power`, R31 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R31 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R31 | met |
+| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R31 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R31 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R31 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R31 | met |
+| Antenna | clean | 1 net over (`u_core.cf_bank[0]`, 277.75 against 200 on Metal2) | sign-off `antenna`, R31 | open |
+| LVS | clean | 26 of 26 | sign-off `lvs`, R31 | met |
+| DRC | clean, no waiver | passed, with density | sign-off `drc`, R31 | met |
 
 ## What is closed and what is open
 
-Closed on R27's sign-off run: hold in every mode and corner, the port skew
-of pkt_clk and of shift, fanout, antenna (the flow's antenna repair at
-global route and three rounds of gate diodes in the ECO), the RTL match and
-equivalence, DRC with the density windows, LVS, the constrained, crossings
-and exceptions items, IR drop and power, and every slew and capacitance
-limit at the typical and fast corners. The own checks of R27 are listed in
-the table above. The hand-off views were rebuilt from R27 and read back
-(`make views VIEWS_THREADS=4` in the run's checkout, one corner a session;
-largest difference from flat timing 0.037 ns against 0.05 ns). The routed
-ECO is a stage of `make final`.
+Closed on R31's sign-off run: setup and hold in every mode and corner,
+every clock item (port skews of pkt_clk, tdm and shift, and the clock pin
+slew), fanout, the RTL match and equivalence, DRC with the density windows,
+LVS, the constrained, crossings and exceptions items, IR drop and power. The
+own checks of R31 are listed in the table above. The routed ECO is a stage
+of `make final`.
 
-Open on R27, each in `signoff/pending` with its figure and cause:
+Open on R31, each in `signoff/pending` with its figure and cause:
 
-- setup (-0.69 ns on 32 endpoints): the clock recovery's 64-bit
-  `work_next` and `work_sum` carry paths. Synthesized alone, the unit's
-  worst register path is 4.20 ns through 47 cells with no wire at the slow
-  corner; placed and routed it takes about 8 ns. Neither the ECO's sizing
-  nor clock skew closes it (on T13b's tree database skew could have given
-  at most 0.32 ns, the slack of `work_behind`);
-  a faster adder structure, or a register stage in the loop's arithmetic,
-  is the open choice;
-- three elastic-buffer macro pins 0.01 ns over their 0.595 ns slew limit
-  and `w_data[3]` of the write port at 315 fF against 300 fF, at the slow
-  corner: the ECO's second round left three macro address pins up to
-  0.01 ns over, and after its gate diode rounds, which follow the last
-  repair, its own extraction read the same four misses as sign-off;
-- one clock pin over 150 ps at the typical corner, `w_data[12]` of the
-  write port at 218 ps;
+- antenna: `u_core.cf_bank[0]` over its ratio at the input of the hold
+  cell `hold10615` (277.75 against 200 on Metal2); the ECO's last gate
+  diode pass added 11, 3 and 1 diodes and left this net over, as its own
+  check read too. Each pass has up to five rounds since commit cf7a838,
+  which no full run has taken yet;
+- electrical: `A_BIST_EN` of elastic buffers 0, 2 and 4 and coefficient
+  bank 0, one net along the west comb, 1.676 ns against 1.00 ns at the slow
+  corner, and the drivers `fanout11033` (331.8 fF) and `_092868_`
+  (311.3 fF) against 300 fF. The ECO's electrical repair buffered the net
+  on its estimate in every round, which kept it from the ECO's own buffers,
+  and each route brought it back over. Trial E2 cleared all six on R31's
+  final database on the estimate with buffers beside the pins and drivers,
+  which the ECO gives since commit cf7a838, not yet in a full run;
 - `top_layer`, a fault of the command (ports on their bond pads), tried
-  again in R26's and R27's runs, for which `make top-layer` stands in.
+  again in R31's run, for which `make top-layer` stands in.
+
+The hand-off views of R31 are in runs/runs.rst, section 2.33, with what was
+rebuilt and read back.
 
 ## Tools
 
@@ -206,8 +199,8 @@ It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and prints the count of passed and
 failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
-clone at commit a1b9df3, and about 24 minutes with `NUM_CORES=2` at commit
-641074d.
+clone at commit a1b9df3, and 16 minutes with `NUM_CORES=2` at commit
+3c2d969.
 
 Other targets:
 
