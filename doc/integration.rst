@@ -15,8 +15,8 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (run R31) in one flat level,
-``norma_asrc``. Function, ports and registers are given in the chip
+cells (run R31) in one flat level, ``norma_asrc``. Function, ports and
+registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
 

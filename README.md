@@ -54,8 +54,8 @@ What stays open on R31, each row in `signoff/pending`:
 
 Setup, hold and the clocks close for the first time: against R27 (commit
 7eb875d), setup went from -0.69 ns on 32 endpoints to +0.078 ns, hold stays
-met (+0.029 ns; R27: +0.018 ns), and the clock pins over 150 ps from one to none
-(worst 102 ps). DRC with density, LVS, IR drop, power and the nine own
+met (+0.029 ns; R27: +0.018 ns), and the clock pins over 150 ps from one
+to none (worst 102 ps). DRC with density, LVS, IR drop, power and the nine own
 checks pass. R31 is not a release: its verdict is not open on the `tool:`
 row alone.
 
@@ -86,8 +86,8 @@ taken these yet.
 
 The runs of this session: R28 (commit 99d89a7) and R29 (d5ce6ed) were
 stopped in detailed route, each when a trial justified the next change;
-R30 (3c2d969) stopped in its ECO's first hold repair (RSZ-3009 on a net
-whose one load was a held buffer); R31 is above. CI (`.ci/run`,
+R30 (3c2d969) ended with an error in its ECO's first hold repair
+(RSZ-3009 on a net whose one load was a held buffer); R31 is above. CI (`.ci/run`,
 `NUM_CORES=2`, empty HOME) passed from a clean clone of commit 3c2d969 in
 16 minutes (and of d5ce6ed in 16): bench, coverage, mutants (86.7% and
 75.0%), the floorplan check, gating and the early sign-off run.
