@@ -181,6 +181,23 @@ Open on R31, each in `signoff/pending` with its figure and cause:
 The hand-off views of R31 are in runs/runs.rst, section 2.33, with what was
 rebuilt and read back.
 
+Weaknesses found in this session's runs, beside the open rows:
+
+- the floorplan's utilization is 54.5%, 0.04 points inside the band that
+  the floorplan check holds (53% within 1.5 points), so a larger netlist in
+  the fixed outline fails that check;
+- the engine's lane clocks arrive at about 6.4 ns at the slow corner (two
+  gates and a tree of 13 levels) against about 4.3 ns at the writer, and the
+  engine-to-writer paths carried the tree stage's and global route's worst
+  setup in R30 (-1.42 and -0.92 ns) until the ECO's repair;
+- from its second round the ECO reroutes the nets that it changed from the
+  router's state of the same session: its log reads "wires of 0 of N nets
+  removed" in those rounds (R26, R27, R31), since those nets hold no wire
+  in the database to remove;
+- trial S1b's own timing script read the tree stage with ideal clocks
+  (+0.02 ns), where the flow's report with the built tree read -1.42 ns
+  (runs/runs.rst, section 2.32).
+
 ## Tools
 
 The project needs the `signoff` command of this machine, which is the
