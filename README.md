@@ -87,10 +87,11 @@ taken these yet.
 The runs of this session: R28 (commit 99d89a7) and R29 (d5ce6ed) were
 stopped in detailed route, each when a trial justified the next change;
 R30 (3c2d969) ended with an error in its ECO's first hold repair
-(RSZ-3009 on a net whose one load was a held buffer); R31 is above. CI (`.ci/run`,
-`NUM_CORES=2`, empty HOME) passed from a clean clone of commit 3c2d969 in
-16 minutes (and of d5ce6ed in 16): bench, coverage, mutants (86.7% and
-75.0%), the floorplan check, gating and the early sign-off run.
+(RSZ-3009 on a net whose one load was a held buffer); R31 is above. CI
+(`.ci/run`, `NUM_CORES=2`, empty HOME) passed from a clean clone of commit
+8642237, which carries R31's pending rows, in 15.5 minutes (and of 3c2d969
+and d5ce6ed in 16): bench, coverage, mutants (86.7% and 75.0%), the
+floorplan check, gating and the early sign-off run.
 
 ## Releases
 
