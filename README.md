@@ -81,8 +81,14 @@ row alone.
 After R31, commit cf7a838 gives the ECO's buffers, from its second round
 on, to the pins that the last routed extraction read over their limits
 (trial E2: on R31's final database they clear its six electrical misses on
-the estimate), and each gate diode pass up to five rounds. No full run has
-taken these yet.
+the estimate), and each gate diode pass up to five rounds. No full
+`make signoff` has taken these yet. Run R32 (`make final` with that ECO on
+R30's routed stages, then `signoff run --only
+slack,clocks,antenna,electrical`, runs/runs.rst, section 2.34) read setup
++0.078 ns, hold +0.036 ns, the clocks met, no antenna net over, and one slew
+miss (0.631 ns against 0.595 ns) and three capacitance misses (worst 346 fF
+against 300 fF) at the slow corner; DRC, LVS and the own checks did not run
+on it, and `signoff/pending` keeps R31's rows.
 
 The runs of this session: R28 (commit 99d89a7) and R29 (d5ce6ed) were
 stopped in detailed route, each when a trial justified the next change;
