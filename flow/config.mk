@@ -201,9 +201,10 @@ export USE_FILL = 0
 # capacitance, setup and hold on the extracted nets, legalization, a
 # detailed route of the changed nets and extraction again, with a diode
 # beside each gate left over its antenna ratio both before the last round
-# and after it. It reads its own extraction at the corners of sign-off's:
-# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
-# resistance as extracted
+# and after it, and closing rounds for what the routed nets still miss. It
+# reads its own extraction at the corners of sign-off's: capacitance scaled
+# by 1.12 at the slow corner and 0.88 at the fast one, resistance as
+# extracted
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 export ECO_ROUNDS    = 3
 
@@ -216,6 +217,23 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 20
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN  = 0.05
+
+# The ECO's repair adds no sg13g2_buf_1, whose 300 fF limit is the lowest of
+# the buffers (sg13g2_buf_2: 600 fF). On R32's final database, of the 802
+# drivers that extract over 150 fF at the slow corner, the 707 that their
+# Steiner estimate puts over 100 fF came out 1.19 times the estimate at the
+# median and 2.0 times at the 90th percentile (2.5 times on fanout11046, a
+# sg13g2_buf_1 that the last round's fanout repair added: 346 fF routed,
+# 140 fF estimated), so a buf_1 that the estimate holds within 20% of its
+# limit can come back over it.
+export ECO_DONT_USE = sg13g2_buf_1
+
+# Closing rounds after the last gate diode pass, while a pin other than a
+# pad's is over its slew or capacitance limit, or an endpoint below zero, on
+# the routed extraction: buffers beside the drivers and far loads that it
+# names, larger clock drivers and hold repair, then the route of those nets
+# and gate diodes (eco_repair.tcl)
+export ECO_CLOSING_ROUNDS = 2
 
 # Legalization reach of every ECO placement step, in um across and up. The
 # channel between the west column's g_ebuf[6] and g_ebuf[4] macros is full

@@ -3,7 +3,7 @@
 # A diode beside each gate that still breaks an antenna rule
 # ============================================================================
 # Each gate pin that check_antennas reports over its ratio gets a
-# sg13g2_antennanp on its net at the gate's own location, the detailed
+# sg13g2_antennanp on its net at the gate pin's location, the detailed
 # placer moves it to the nearest free site, and the router connects it.
 # Sourced on a routed database with the fill cells removed; the caller
 # legalizes and routes afterwards.
@@ -44,7 +44,18 @@ proc add_gate_diodes {block report} {
         set name "eco_diode_$index"
         set cell [odb::dbInst_create $block $diode $name]
         [$cell findITerm A] connect $net
-        lassign [$inst getLocation] x y
+        # The diode starts at the gate pin itself. A macro's location is its
+        # corner: in run R32 a diode for A_DIN[37] of g_ebuf[2] started at
+        # the macro's corner, 490 um from the pin, and its wire took the pin
+        # over its slew limit (0.631 ns against 0.595 ns at the slow corner)
+        set iterm [$inst findITerm $term]
+        if {$iterm eq "NULL"} {
+            error "eco_diodes: $report names pin $inst_name/$term, which the database lacks"
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "eco_diodes: no location for pin $inst_name/$term"
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         lappend names $name

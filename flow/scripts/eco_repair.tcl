@@ -13,6 +13,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(ECO_DONT_USE)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -57,6 +58,7 @@ proc read_extraction {name} {
 # their own
 proc report_eco {name} {
     set misses 0
+    set ::eco_timing_misses 0
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $::env(REPORTS_DIR)/eco_${name}_electrical.rpt
     foreach corner $::env(CORNERS) {
@@ -71,6 +73,7 @@ proc report_eco {name} {
             }
             puts "eco: $name $check $corner worst $worst ns, [llength $ends] endpoints below zero"
             incr misses [llength $ends]
+            incr ::eco_timing_misses [llength $ends]
         }
     }
     puts "eco: $name slew [sta::max_slew_violation_count] capacitance\
@@ -347,8 +350,21 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
+# Misses that a round can repair: the pins of the electrical report whose
+# driver is not a pad (the pads' limits are the board's, which sign-off
+# judges by its own rule), and setup and hold endpoints below zero. The
+# report's fanout misses count the antenna diodes, which sign-off does not.
+proc core_misses {name} {
+    global block
+    set pins [llength [missed_pins $::env(REPORTS_DIR)/eco_${name}_electrical.rpt $block [net_pins $block]]]
+    puts "eco: $name: $pins core pins over their slew or capacitance limit,\
+        $::eco_timing_misses timing endpoints below zero"
+    return [expr {$pins + $::eco_timing_misses}]
+}
+
 read_extraction input
-set misses [report_eco input]
+report_eco input
+set misses [core_misses input]
 step_done "input extraction"
 
 remove_fillers
@@ -361,7 +377,7 @@ remove_fillers
 # Steiner trees until routed, and some come back longer, so a later round
 # repairs them on their routed parasitics.
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-proc repair_round {round} {
+proc repair_round {round previous full} {
     global block dbu route_args
     set cells_before [cell_states $block]
     set pins_before  [net_pins $block]
@@ -375,49 +391,58 @@ proc repair_round {round} {
     est::set_parasitics_src placement
     global_route -start_incremental
 
-    # From the second round on, the pins that the last routed extraction read
-    # over their limits get their buffers (electrical_buffers) before the
-    # electrical repair. In run R31 that repair buffered A_BIST_EN of the west
+    # From the second round on, the pins that the last routed extraction
+    # (report $previous) read over their limits get their buffers
+    # (electrical_buffers) before the electrical repair. In run R31 that repair buffered A_BIST_EN of the west
     # comb's macros on its estimate in every round, which kept the net out of
     # the buffers after it, and each route brought its four pins back over
     # their 1.0 ns slew limit (1.68 ns at the slow corner). On R31's final
     # database the buffers alone cleared its four slew and two capacitance
     # misses on the estimate with setup and hold unchanged (trial E2).
     set routed_buffers {}
-    if {$round > 1} {
+    if {$previous ne ""} {
         set routed_buffers [electrical_buffers \
-            $::env(REPORTS_DIR)/eco_r[expr {$round - 1}]_electrical.rpt $block $pins_before ${round}a]
+            $::env(REPORTS_DIR)/eco_${previous}_electrical.rpt $block $pins_before ${round}a]
     }
 
-    repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-    report_eco r${round}_design
-    step_done "round $round design repair"
+    # A closing round (full = 0) adds only those buffers, larger clock
+    # drivers and hold repair, so that no net is new to the router but the
+    # ones beside its buffers
+    if {!$full} {
+        set drive_buffers $routed_buffers
+        clock_pin_drivers $round
+        report_eco r${round}_drive
+    } else {
+        repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+        report_eco r${round}_design
+        step_done "round $round design repair"
 
-    # A routed net beside long parallel wires carries several times the
-    # capacitance of its Steiner estimate, so repair_design sees no need to
-    # buffer it. Every unchanged net that still misses its slew or
-    # capacitance limit gets a buffer (electrical_buffers), and every
-    # register clock pin over its bound a larger driver.
-    set drive_buffers [concat $routed_buffers \
-        [electrical_buffers $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt \
-             $block $pins_before $round]]
-    clock_pin_drivers $round
-    report_eco r${round}_drive
+        # A routed net beside long parallel wires carries several times the
+        # capacitance of its Steiner estimate, so repair_design sees no need to
+        # buffer it. Every unchanged net that still misses its slew or
+        # capacitance limit gets a buffer (electrical_buffers), and every
+        # register clock pin over its bound a larger driver.
+        set drive_buffers [concat $routed_buffers \
+            [electrical_buffers $::env(REPORTS_DIR)/eco_r${round}_design_electrical.rpt \
+                 $block $pins_before $round]]
+        clock_pin_drivers $round
+        report_eco r${round}_drive
 
-    # Removing a buffer merges the global routes of its two nets, which a
-    # routed net does not have, and stops the router with GRT-0703.
-    #
-    # Setup repair here sizes, swaps pins and clones, and inserts no buffer.
-    # In run R26's first round it inserted one buffer an iteration for 100
-    # iterations on the loop's carry paths (56 kept) while the worst slack
-    # moved from -0.599 to -0.564 ns, and once routed the round read
-    # -1.873 ns at work_sum[17], the endpoint whose path T12 had held behind
-    # a chain of 49 such buffers. Unlike the stages before routing, the ECO
-    # cannot take such a chain out again (GRT-0703 above). The electrical
-    # repair and the drive buffers ahead of this step still buffer nets.
-    repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-    report_eco r${round}_setup
-    step_done "round $round setup repair"
+        # Removing a buffer merges the global routes of its two nets, which a
+        # routed net does not have, and stops the router with GRT-0703.
+        #
+        # Setup repair here sizes, swaps pins and clones, and inserts no buffer.
+        # In run R26's first round it inserted one buffer an iteration for 100
+        # iterations on the loop's carry paths (56 kept) while the worst slack
+        # moved from -0.599 to -0.564 ns, and once routed the round read
+        # -1.873 ns at work_sum[17], the endpoint whose path T12 had held behind
+        # a chain of 49 such buffers. Unlike the stages before routing, the ECO
+        # cannot take such a chain out again (GRT-0703 above). The electrical
+        # repair and the drive buffers ahead of this step still buffer nets.
+        repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+        report_eco r${round}_setup
+        step_done "round $round setup repair"
+    }
 
     # The buffers are released before hold repair: in run R30 hold repair
     # stopped with RSZ-3009 ("insertBufferBeforeLoads: no loads specified")
@@ -539,7 +564,7 @@ proc repair_round {round} {
     # taken up again, as the diode rounds below have shown since run R23.
     set nets [changed_nets $block $cells_before $pins_before]
     global_route -end_incremental
-    if {$round == 1} {
+    if {$round eq "1"} {
         set nets {}
         foreach net [$block getNets] {
             if {![$net isSpecial]} {
@@ -570,9 +595,9 @@ proc repair_round {round} {
     step_done "round $round detailed route"
 
     read_extraction r${round}
-    set misses [report_eco r${round}]
+    report_eco r${round}
     step_done "round $round extraction"
-    return $misses
+    return [core_misses r${round}]
 }
 
 # ----------------------------------------------------------------------------
@@ -624,7 +649,7 @@ proc diode_rounds {pass} {
         step_done "gate diode round $round"
     }
     puts "eco: $antenna_nets nets over their antenna ratio after $round gate diode rounds ($pass)"
-    return $antenna_nets
+    return $round
 }
 
 # ----------------------------------------------------------------------------
@@ -634,19 +659,55 @@ proc diode_rounds {pass} {
 # diodes again for the nets that it rerouted. The diodes and their routes
 # move loads too: in run R27, whose diodes came after every repair round,
 # w_data[3] went over its capacitance limit (315 fF against 300 fF) in the
-# diode rounds, after the last round's extraction had it within.
+# diode rounds, after the last round's extraction had it within. Each round
+# after the first takes its buffers from the routed extraction just before
+# it, the diodes' routes included.
+#
+# Closing rounds follow while a pin is left over its limit, up to
+# ECO_CLOSING_ROUNDS. Run R32's last round left one slew and three
+# capacitance misses at the slow corner: its own electrical repair had put a
+# sg13g2_buf_1 on a net whose routed capacitance came out 2.5 times its
+# estimate (fanout11046, 346 fF against 300 fF), and the next repair round,
+# which would have buffered it, never came. A closing round repairs on the
+# routed report alone and adds no estimated net but its buffers' own.
 set round 0
+set previous ""
 while {$misses > 0 && $round < $::env(ECO_ROUNDS) - 1} {
     incr round
-    set misses [repair_round $round]
+    set misses [repair_round $round $previous 1]
+    set previous r$round
 }
-diode_rounds first
+if {[diode_rounds first] > 0} {
+    read_extraction first_diodes
+    report_eco first_diodes
+    set misses [core_misses first_diodes]
+    set previous first_diodes
+}
 if {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
     incr round
-    set misses [repair_round $round]
+    set misses [repair_round $round $previous 1]
+    set previous r$round
 }
 puts "eco: $misses misses left after $round repair rounds"
-diode_rounds last
+if {[diode_rounds last] > 0} {
+    read_extraction last_diodes
+    report_eco last_diodes
+    set misses [core_misses last_diodes]
+    set previous last_diodes
+}
+set closing 0
+while {$misses > 0 && $closing < $::env(ECO_CLOSING_ROUNDS)} {
+    incr closing
+    set misses [repair_round c$closing $previous 0]
+    set previous rc$closing
+    if {[diode_rounds closing$closing] > 0} {
+        read_extraction c${closing}_diodes
+        report_eco c${closing}_diodes
+        set misses [core_misses c${closing}_diodes]
+        set previous c${closing}_diodes
+    }
+}
+puts "eco: $misses misses left after $closing closing rounds"
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
