@@ -235,6 +235,11 @@ export ECO_DONT_USE = sg13g2_buf_1
 # and gate diodes (eco_repair.tcl)
 export ECO_CLOSING_ROUNDS = 2
 
+# An endpoint that hold repair leaves below zero gets a sg13g2_dlygate4sd1_1
+# ahead of its pin if its setup slack is at least 1.0 ns (eco_repair.tcl)
+export ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
+export ECO_HOLD_CELL_SETUP = 1.0
+
 # Legalization reach of every ECO placement step, in um across and up. The
 # channel between the west column's g_ebuf[6] and g_ebuf[4] macros is full
 # of logic from x = 450 to 1100 um, so a cell added there finds its nearest

@@ -306,6 +306,55 @@ proc clock_pin_drivers {round} {
     utl::info FLW 961 "round $round: [dict size $resized] clock drivers resized, $left clock pins left over"
 }
 
+# An endpoint that hold repair leaves below zero gets a delay cell
+# (ECO_HOLD_CELL) ahead of its pin, provided that its worst setup slack is at
+# least ECO_HOLD_CELL_SETUP ns. In run R34, repair_timing -hold named
+# u_core.u_pp_engine.w_addr[7]'s scan input (SCD) at -0.002 ns at the fast
+# corner in its last three rounds, inserted nothing on its path and reported
+# every endpoint fixed, and sign-off read the path at -0.002891 ns in shift
+# mode.
+proc hold_delay_cells {round} {
+    # The endpoints are read before any cell goes in, since the path objects
+    # of the timer do not outlive a change of the netlist
+    set ends [dict create]
+    foreach corner $::env(CORNERS) {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -sort_by_slack \
+                         -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+            set name [get_full_name [[$end path] pin]]
+            if {![dict exists $ends $name]} {
+                dict set ends $name [list $corner [expr {[$end slack] * 1e9}]]
+            }
+        }
+    }
+    set cells {}
+    dict for {name end} $ends {
+        lassign $end corner hold
+        set pin [get_pins $name]
+        set setup 1e30
+        foreach path [find_timing_paths -path_delay max -to $pin -sort_by_slack] {
+            set setup [expr {min($setup, [$path slack] * 1e9)}]
+        }
+        if {$setup < $::env(ECO_HOLD_CELL_SETUP)} {
+            utl::warn FLW 962 [format "round %s: %s at %.3f ns for hold, but its setup slack of %.3f ns\
+                is less than ECO_HOLD_CELL_SETUP; no delay cell" $round $name $hold $setup]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "eco: no location for $name"
+        }
+        set cell [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] \
+                      -load_pins [list $pin] -buffer_name "eco_hold_${round}_" \
+                      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
+        set setup [expr {$setup < 1e29 ? [format "setup slack %.3f ns" $setup] : "no setup path"}]
+        puts [format "eco: round %s: %s at %.3f ns for hold at the %s corner, %s, gets %s (%s)" \
+            $round $name $hold $corner $setup [get_full_name $cell] $::env(ECO_HOLD_CELL)]
+        lappend cells $cell
+    }
+    utl::info FLW 963 "round $round: [llength $cells] delay cells ahead of hold endpoints below zero"
+}
+
 # Nets whose wires no longer fit their pins: every net on a cell that is
 # new, resized or moved, and every net whose pins changed
 proc changed_nets {block cells_before pins_before} {
@@ -451,6 +500,7 @@ proc repair_round {round previous full} {
         unset_dont_touch [get_cells $name]
     }
     repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    hold_delay_cells $round
     report_eco r${round}_hold
     step_done "round $round hold repair"
 
