@@ -29,13 +29,23 @@ proc step_done {step} {
 # OpenRCX extracts once with the platform's rules, and each corner reads the
 # result with its capacitance scaled by ECO_CAP_SCALE, which gives the
 # extraction corners that sign-off reads (max RC at the slow corner, min RC
-# at the fast one)
-define_process_corner -ext_model_index 0 X
-
+# at the fast one).
+#
+# The extraction runs on a copy of the database in a process of its own
+# (eco_extract.tcl), since extract_parasitics removes the detailed router's
+# patches from the wires that it reads: in run R34 the ECO's last step was
+# an extraction, the database was written after it, and sign-off's routing
+# item found 7,950 Metal2, 1,392 Metal3 and 450 Metal4 minimum-area misses
+# and 12 Metal2 spacing misses (its note: "no wire has a patch"). In the
+# runs before, a detailed route had always followed the last extraction.
 proc read_extraction {name} {
     set raw $::env(OBJECTS_DIR)/eco_$name.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $raw
+    set copy $::env(OBJECTS_DIR)/eco_extract.odb
+    write_db $copy
+    exec env ECO_EXTRACT_ODB=$copy ECO_EXTRACT_SPEF=$raw \
+        $::env(OPENROAD_EXE) -exit -no_init -no_splash $::env(FLOW_SCRIPTS)/eco_extract.tcl \
+        >@ stdout 2>@ stderr
+    file delete $copy
 
     foreach corner $::env(CORNERS) {
         if {![dict exists $::env(ECO_CAP_SCALE) $corner]} {
