@@ -23,41 +23,57 @@ builder moves the gates from their row under the pad towards their flops
 
 ## State of the design
 
-The design is not signed off. The best routed database is run R31,
+The design is not signed off. The last full run is R34,
 `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
-commit 332ca4a (runs/runs.rst, sections 2.32 and 2.33). Its build folder
-was run R30's: R30 is the same command at commit 3c2d969 from an empty
-build folder, which stopped in its ECO; the flow inputs of the two commits
-differ only in the ECO script (`eco_repair.tcl`), so `stage_hash.py` kept
-R30's stages up to detailed route by their inputs' content and R31 rebuilt
-the ECO, the GDS, the fill, the sign-off and the own checks. Its verdict:
+commit 24a55e6 with an empty build folder (runs/runs.rst, section 2.36).
+Its verdict:
 
-    SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: antenna, slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: routing, antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-`slack` and `clocks` failed only on their pending rows of run R27, under
-which nothing failed any more: setup (+0.078 ns), hold (+0.029 ns) and every
-clock item are met in every mode and corner, and both rows were removed.
-`signoff run --only slack,clocks,antenna,electrical` on R31's results with
-the rows as they now stand is in runs/runs.rst, section 2.33.
+- `electrical` and `antenna` failed only on run R31's pending rows, under
+  which nothing failed: R34 has no pin over its slew, capacitance or fanout
+  limit in any mode or corner and no net over its antenna ratio, and both
+  rows were removed (commit 2ac4785);
+- `slack`: setup +0.234 ns, hold -0.002891 ns on one of 21,314 endpoints,
+  the scan input of `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast
+  corner, which the ECO's hold repair named in its last three rounds
+  without inserting a cell;
+- `routing` and `drc`: minimum-area misses on Metal2 to Metal4 (47,002
+  M2.d markers in the GDS) and 4 Metal2 spacing markers, because the ECO's
+  last step was an extraction, which removes the router's patches from the
+  database; and the `tool:` row of the top layer.
 
-What stays open on R31, each row in `signoff/pending`:
+LVS, the clocks, IR drop, power and the nine own checks pass on R34.
+Commit 4184411 gives a hold endpoint that hold repair leaves below zero a
+delay cell, and commit 5ae7dfc extracts a copy of the ECO's database in a
+process of its own, so that the patches stay (runs/runs.rst, sections 2.36
+and 2.37). No full run has taken both yet.
 
-- antenna: one net, `u_core.cf_bank[0]`, over its ratio on Metal2 at the
-  input of a hold cell (277.75 against 200), left after the ECO's last
-  three gate diode rounds;
-- electrical: `A_BIST_EN` of four west-comb macros, one net that a buf_8
-  drives along about 1.3 mm of the comb, at 1.676 ns against 1.00 ns at
-  the slow corner (1.376 ns typical, 1.147 ns fast), and two drivers at
-  331.8 fF and 311.3 fF against 300 fF at the slow corner (one at typical);
-- `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row).
+The previous best database, run R31 (commit 332ca4a on run R30's routed
+stages, runs/runs.rst, section 2.33), passed setup (+0.078 ns), hold
+(+0.029 ns), DRC and LVS, and left one antenna net, six slew and three
+capacitance misses, and the `tool:` row open. Release 1.0 is run R15.
 
-Setup, hold and the clocks close for the first time: against R27 (commit
-7eb875d), setup went from -0.69 ns on 32 endpoints to +0.078 ns, hold stays
-met (+0.029 ns; R27: +0.018 ns), and the clock pins over 150 ps from one
-to none (worst 102 ps). DRC with density, LVS, IR drop, power and the nine own
-checks pass. R31 is not a release: its verdict is not open on the `tool:`
-row alone.
+### Changes since R31
+
+- the ECO's gate diodes start at the pin that they protect: a macro's
+  location is its corner, and in run R32 a diode started 490 um from its
+  `A_DIN` pin and took the pin over its slew limit (commit 24a55e6);
+- the ECO's repair adds no `sg13g2_buf_1`, whose 300 fF limit is the lowest
+  of the buffers: on R32's final database drivers over 150 fF extracted up
+  to 2.0 times their Steiner estimate at the 90th percentile (24a55e6);
+- up to two closing rounds after the last gate diode pass repair on the
+  routed extraction alone, and each round after the first reads its buffers
+  from an extraction after the diodes (24a55e6);
+- a delay cell ahead of each hold endpoint that hold repair leaves below
+  zero (4184411), and the ECO's extractions on a copy of its database in a
+  process of their own (5ae7dfc);
+- `.ci/run` sets `PDK_ROOT` and `FLOW_HOME` to the machine's kit and flow
+  when the job's environment lacks them (6eac6af).
+
+R34's ECO ended with no pin over its limit on its own extraction, against
+R32's one slew and three capacitance misses; its gate diode passes took 124,
+12 and 1 diodes, then 19 and 2 (R32: 128, 17 and 4, then 6 and 2).
 
 ### Changes since R27
 
@@ -78,34 +94,30 @@ row alone.
   gate diodes before the last and after it (commits 99d89a7 and 332ca4a,
   trial E1).
 
-After R31, commit cf7a838 gives the ECO's buffers, from its second round
-on, to the pins that the last routed extraction read over their limits
-(trial E2: on R31's final database they clear its six electrical misses on
-the estimate), and each gate diode pass up to five rounds. No full
-`make signoff` has taken these yet. Run R32 (`make final` with that ECO on
-R30's routed stages, then `signoff run --only
-slack,clocks,antenna,electrical`, runs/runs.rst, section 2.34) read setup
-+0.078 ns, hold +0.036 ns, the clocks met, no antenna net over, and one slew
-miss (0.631 ns against 0.595 ns) and three capacitance misses (worst 346 fF
-against 300 fF) at the slow corner; DRC, LVS and the own checks did not run
-on it, and `signoff/pending` keeps R31's rows.
+After R31, commit cf7a838 gave the ECO's buffers, from its second round
+on, to the pins that the last routed extraction read over their limits, and
+each gate diode pass up to five rounds. Run R32 took it in `make final` on
+R30's routed stages (runs/runs.rst, section 2.34), and R34 in a full run.
 
-The runs of this session: R28 (commit 99d89a7) and R29 (d5ce6ed) were
-stopped in detailed route, each when a trial justified the next change;
-R30 (3c2d969) ended with an error in its ECO's first hold repair
-(RSZ-3009 on a net whose one load was a held buffer); R31 is above. CI
-(`.ci/run`, `NUM_CORES=2`, empty HOME) passed from a clean clone of commit
-8642237, which carries R31's pending rows, in 15.5 minutes (and of 3c2d969
-and d5ce6ed in 16): bench, coverage, mutants (86.7% and 75.0%), the
-floorplan check, gating and the early sign-off run.
+Runs R28 (commit 99d89a7) and R29 (d5ce6ed) were stopped in detailed route,
+each when a trial justified the next change; R30 (3c2d969) ended with an
+error in its ECO's first hold repair (RSZ-3009 on a net whose one load was
+a held buffer). R33 (5b9be96, from an empty build folder) was stopped in
+its ECO once the causes of R32's misses were known, and R35 (4184411, on
+R34's routed stages) once R34's routing item showed the lost patches.
+
+CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
+`NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes:
+bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
+the early sign-off run ("4 passed, 0 failed").
 
 ## Releases
 
 Releases are named by their commit; the repository carries no tags. Each
 row names the run whose database the release holds and the verdict of its
 sign-off run. No release 1.1 has been made: it waits for a verdict whose
-only open item is the `tool:` row of the top layer, and none of R24, R27
-and R31 is one.
+only open item is the `tool:` row of the top layer, and none of R24, R27,
+R31 and R34 is one.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
@@ -160,30 +172,27 @@ runs/runs.rst, section 2.31, release 1.0's (run R15) in section 2.18.
 
 ## What is closed and what is open
 
-Closed on R31's sign-off run: setup and hold in every mode and corner,
-every clock item (port skews of pkt_clk, tdm and shift, and the clock pin
-slew), fanout, the RTL match and equivalence, DRC with the density windows,
-LVS, the constrained, crossings and exceptions items, IR drop and power. The
-own checks of R31 are listed in the table above. The routed ECO is a stage
-of `make final`.
+The target table above is run R31's. On the last full run, R34 (commit
+24a55e6, from an empty build folder), these are closed: setup (+0.234 ns),
+every electrical item (slew, capacitance and fanout in every mode and
+corner), antenna, every clock item, LVS, the RTL match and equivalence, the
+constrained, crossings and exceptions items, IR drop, power and the nine own
+checks. The routed ECO is a stage of `make final`.
 
-Open on R31, each in `signoff/pending` with its figure and cause:
+Open on R34:
 
-- antenna: `u_core.cf_bank[0]` over its ratio at the input of the hold
-  cell `hold10615` (277.75 against 200 on Metal2); the ECO's last gate
-  diode pass added 11, 3 and 1 diodes and left this net over, as its own
-  check read too. Each pass has up to five rounds since commit cf7a838,
-  which no full run has taken yet;
-- electrical: `A_BIST_EN` of elastic buffers 0, 2 and 4 and coefficient
-  bank 0, one net along the west comb, 1.676 ns against 1.00 ns at the slow
-  corner, and the drivers `fanout11033` (331.8 fF) and `_092868_`
-  (311.3 fF) against 300 fF. The ECO's electrical repair buffered the net
-  on its estimate in every round, which kept it from the ECO's own buffers,
-  and each route brought it back over. Trial E2 cleared all six on R31's
-  final database on the estimate with buffers beside the pins and drivers,
-  which the ECO gives since commit cf7a838, not yet in a full run;
-- `top_layer`, a fault of the command (ports on their bond pads), tried
-  again in R31's run, for which `make top-layer` stands in.
+- `slack`: hold -0.002891 ns on the scan input of
+  `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast corner, which
+  the ECO's hold repair left; commit 4184411 gives such an endpoint a delay
+  cell, not yet in a full run;
+- `routing` and `drc`: minimum-area misses on Metal2 to Metal4 and four
+  Metal2 spacing markers, from the router's patches that the ECO's last
+  extraction removed; commit 5ae7dfc keeps them, not yet in a full run.
+  Neither has a pending row: they are failures of that run, not accepted
+  items;
+- `top_layer`, the command's count of the ports on their bond pads (a
+  `tool:` row in `signoff/pending`), tried again in R34's run, for which
+  `make top-layer` stands in.
 
 The hand-off views of R31 are in runs/runs.rst, section 2.33, with what was
 rebuilt and read back.
@@ -197,10 +206,23 @@ Weaknesses found in this session's runs, beside the open rows:
   gates and a tree of 13 levels) against about 4.3 ns at the writer, and the
   engine-to-writer paths carried the tree stage's and global route's worst
   setup in R30 (-1.42 and -0.92 ns) until the ECO's repair;
-- from its second round the ECO reroutes the nets that it changed from the
-  router's state of the same session: its log reads "wires of 0 of N nets
-  removed" in those rounds (R26, R27, R31), since those nets hold no wire
-  in the database to remove;
+- from its second round the ECO's log reads "wires of 0 of N nets
+  removed" (R26, R27, R31, R34, and trial E3 on a database read back from
+  disk): the nets that a round changed hold no wire when the script looks
+  for them, after the incremental global route; why was not found, and the
+  router reroutes them all the same;
+- OpenROAD counts an antenna diode as fanout, which sign-off does not, so
+  the ECO's electrical repair splits nets of up to eight real loads once
+  diodes sit on them (run R32's `fanout11046`, ten loads of which two were
+  diodes);
+- the ECO's Steiner estimate of a changed net came out at half its routed
+  capacitance or less for one driver in ten over 150 fF (R32's final
+  database); new buffers avoid `sg13g2_buf_1` and the closing rounds catch
+  what remains, but drivers from the stages before routing keep their
+  sizes;
+- `repair_timing -hold` left one endpoint below zero in R34's last three
+  rounds while reporting every endpoint fixed; `hold_delay_cells` stands in
+  for it there;
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
   (runs/runs.rst, section 2.32).
