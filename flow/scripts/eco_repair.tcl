@@ -509,8 +509,18 @@ proc repair_round {round previous full} {
     foreach name $drive_buffers {
         unset_dont_touch [get_cells $name]
     }
+    # In a closing round the delay cells go in ahead of hold repair, while
+    # the unchanged nets still carry their routed parasitics (run R36: after
+    # repair_timing -hold the path of w_addr[7]'s scan input read within its
+    # margin with nothing inserted on it, and routed it read -0.000207 ns at
+    # sign-off)
+    if {!$full} {
+        hold_delay_cells $round
+    }
     repair_timing -hold -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    hold_delay_cells $round
+    if {$full} {
+        hold_delay_cells $round
+    }
     report_eco r${round}_hold
     step_done "round $round hold repair"
 
