@@ -11,8 +11,9 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R31's final database
-(`6_final.odb` of the variant `base`, commit 332ca4a). Standard cells are
+The picture was drawn by `make layout-image` from run R36's final database
+(`6_final.odb` of the variant `base`, the flow of commit 5ae7dfc on run
+R34's routed stages). Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
@@ -23,31 +24,49 @@ builder moves the gates from their row under the pad towards their flops
 
 ## State of the design
 
-The design is not signed off. The last full run is R34,
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
-commit 24a55e6 with an empty build folder (runs/runs.rst, section 2.36).
-Its verdict:
+The design is not signed off. The best database is run R36:
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` with the flow of commit
+5ae7dfc, whose build folder was a copy of run R34's; `stage_hash.py` kept
+R34's stages up to detailed route by their inputs' content and R36 rebuilt
+the ECO, the GDS, the fill and the sign-off (runs/runs.rst, section 2.37).
+R34 is the same command in a clean clone of commit 24a55e6 from an empty
+build folder (section 2.36); the two commits differ in the ECO alone.
+
+`signoff run --only slack,electrical,antenna` on R36's results, once its
+finish stage had ended, read `antenna` and `electrical` passed (no pin over
+its slew, capacitance or fanout limit in any mode or corner, no net over its
+antenna ratio) and setup +0.277 ns, with hold 0.207 ps short on one of
+21,314 endpoints:
+
+    FAIL  slack        59 of 60 items passed
+            fail hold/shift/fast_1p32V_m40C: -0.000207 ns (at least 0), u_core.u_pp_engine.w_addr[16]$_DFF_PN0_/Q to u_core.u_pp_engine.w_addr[7]$_DFF_PN0_/SCD; 1 of 21314 endpoints miss, by 0.000207 ns in all
+
+That miss is in `signoff/pending` with its cause (commit 4631372). R36's
+full sign-off and own checks had not ended at this commit, so its DRC, LVS
+and routing items are not known here.
+
+R34's verdict, its full run from an empty build folder:
 
     SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: routing, antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 - `electrical` and `antenna` failed only on run R31's pending rows, under
-  which nothing failed: R34 has no pin over its slew, capacitance or fanout
-  limit in any mode or corner and no net over its antenna ratio, and both
-  rows were removed (commit 2ac4785);
-- `slack`: setup +0.234 ns, hold -0.002891 ns on one of 21,314 endpoints,
-  the scan input of `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast
-  corner, which the ECO's hold repair named in its last three rounds
-  without inserting a cell;
+  which nothing failed, and both rows were removed (commit 2ac4785);
+- `slack`: setup +0.234 ns, hold -0.002891 ns on the same scan path;
 - `routing` and `drc`: minimum-area misses on Metal2 to Metal4 (47,002
   M2.d markers in the GDS) and 4 Metal2 spacing markers, because the ECO's
-  last step was an extraction, which removes the router's patches from the
-  database; and the `tool:` row of the top layer.
+  last step was an extraction, which removed the router's patches from the
+  database (fixed in R36's flow by commit 5ae7dfc); and the `tool:` row of
+  the top layer.
 
-LVS, the clocks, IR drop, power and the nine own checks pass on R34.
-Commit 4184411 gives a hold endpoint that hold repair leaves below zero a
-delay cell, and commit 5ae7dfc extracts a copy of the ECO's database in a
-process of its own, so that the patches stay (runs/runs.rst, sections 2.36
-and 2.37). No full run has taken both yet.
+LVS, the clocks, IR drop, power and the nine own checks passed on R34.
+
+The hold miss has one cause in both runs: in the ECO's closing rounds
+`repair_timing -hold` inserted nothing on that path and then read it within
+its margin, so the delay cell step after it (commit 4184411) found nothing.
+Commit 1438907 runs the delay cell step ahead of hold repair in the closing
+rounds, on the routed parasitics; on R36's ECO output it gave the endpoint
+a delay cell and the path read +0.095 ns before routing. No full run has
+taken it yet.
 
 The previous best database, run R31 (commit 332ca4a on run R30's routed
 stages, runs/runs.rst, section 2.33), passed setup (+0.078 ns), hold
@@ -66,14 +85,15 @@ capacitance misses, and the `tool:` row open. Release 1.0 is run R15.
   routed extraction alone, and each round after the first reads its buffers
   from an extraction after the diodes (24a55e6);
 - a delay cell ahead of each hold endpoint that hold repair leaves below
-  zero (4184411), and the ECO's extractions on a copy of its database in a
-  process of their own (5ae7dfc);
+  zero (4184411; in the closing rounds ahead of hold repair since 1438907),
+  and the ECO's extractions on a copy of its database in a process of their
+  own (5ae7dfc);
 - `.ci/run` sets `PDK_ROOT` and `FLOW_HOME` to the machine's kit and flow
   when the job's environment lacks them (6eac6af).
 
-R34's ECO ended with no pin over its limit on its own extraction, against
-R32's one slew and three capacitance misses; its gate diode passes took 124,
-12 and 1 diodes, then 19 and 2 (R32: 128, 17 and 4, then 6 and 2).
+R34's and R36's ECOs ended with no pin over its limit on their own
+extraction, against R32's one slew and three capacitance misses, and
+sign-off found none on either.
 
 ### Changes since R27
 
@@ -104,7 +124,8 @@ each when a trial justified the next change; R30 (3c2d969) ended with an
 error in its ECO's first hold repair (RSZ-3009 on a net whose one load was
 a held buffer). R33 (5b9be96, from an empty build folder) was stopped in
 its ECO once the causes of R32's misses were known, and R35 (4184411, on
-R34's routed stages) once R34's routing item showed the lost patches.
+R34's routed stages) once R34's routing item showed the lost patches. R34
+and R36 are above.
 
 CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
 `NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes:
@@ -117,7 +138,7 @@ Releases are named by their commit; the repository carries no tags. Each
 row names the run whose database the release holds and the verdict of its
 sign-off run. No release 1.1 has been made: it waits for a verdict whose
 only open item is the `tool:` row of the top layer, and none of R24, R27,
-R31 and R34 is one.
+R31, R34 and R36 is one.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
@@ -134,68 +155,72 @@ commit 63a741e end that.
 
 ## Targets and results
 
-Each target against run R31, from the sign-off run and the own checks of
-its `make signoff` at commit 332ca4a ("9 passed, 1 failed": the nine own
-checks passed, and the failure is the sign-off verdict above; typical
-corner with sign-off's extracted SPEF for power). R27's figures are in
-runs/runs.rst, section 2.31, release 1.0's (run R15) in section 2.18.
+Each target against run R34, from the sign-off run and the own checks of
+its `make signoff` in a clean clone of commit 24a55e6 with an empty build
+folder ("9 passed, 1 failed": the nine own checks passed, and the failure
+is the sign-off verdict above; typical corner with sign-off's extracted
+SPEF for power), and run R36's figure beside it where its sign-off items
+had ended at this commit. R31's figures are in runs/runs.rst, section 2.33,
+release 1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R31 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R31 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R31 | met |
-| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R31 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R31 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R31 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R31 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R31 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R31 | met |
-| Setup, every mode, slow corner | at least 0 | +0.078 ns (R27: -0.69 ns, 32 endpoints) | sign-off `slack`, R31 | met |
-| Hold, every mode and corner | at least 0 | +0.029 ns (R27: +0.018 ns) | sign-off `slack`, R31 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 4 slew and 2 capacitance misses at the slow corner, 4 and 1 at typical, 3 and 0 at fast, no fanout miss (R27: 3 and 1 at the slow corner only) | sign-off `electrical`, R31 | open |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.229 ns; 0.785 ns | sign-off `clocks`, R31 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 102 ps (R27: 1, 218 ps) | sign-off `clocks`, R31 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R31 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.65% at 63.8 mW | `make ir-drop`, R31 | met |
-| Idle cell power | at most 15% of full load | 10.3% of 45.4 mW | `make power`, R31 | met |
-| Partial cell power | at most 40% of full load | 36.5% | `make power`, R31 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R31 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R31 | met |
-| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R31 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R31 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R31 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R31 | met |
-| Antenna | clean | 1 net over (`u_core.cf_bank[0]`, 277.75 against 200 on Metal2) | sign-off `antenna`, R31 | open |
-| LVS | clean | 26 of 26 | sign-off `lvs`, R31 | met |
-| DRC | clean, no waiver | passed, with density | sign-off `drc`, R31 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R34 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R34 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R34 | met |
+| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R34 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R34 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R34 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R34 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R34 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R34 | met |
+| Setup, every mode, slow corner | at least 0 | +0.234 ns; R36 +0.277 ns | sign-off `slack`, R34, R36 | met |
+| Hold, every mode and corner | at least 0 | -0.002891 ns on one endpoint; R36 -0.000207 ns on the same | sign-off `slack`, R34, R36 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner; R36 the same | sign-off `electrical`, R34, R36 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.224 ns; 0.801 ns | sign-off `clocks`, R34 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 98 ps | sign-off `clocks`, R34 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R34 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R34 | met |
+| Idle cell power | at most 15% of full load | 10.3% of 45.4 mW | `make power`, R34 | met |
+| Partial cell power | at most 40% of full load | 36.4% | `make power`, R34 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R34 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R34 | met |
+| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R34 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R34 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14 (R34); planted faults in `g_coef[2]` and `g_ebuf[5]` failed their macro alone on R31 (BIST_RESULT 0x0400, 0x0020), not run on R34 | `make bist-netlist`, R34, R31 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R34 | met |
+| Antenna | clean | no net over its ratio; R36 the same | sign-off `antenna`, R34, R36 | met |
+| LVS | clean | 26 of 26 | sign-off `lvs`, R34 | met |
+| DRC | clean, no waiver | M2.d 47,002, M3.d 7,019, M4.d 1,866 and M2.b 4 markers (patches lost after the ECO's last extraction, commit 5ae7dfc) | sign-off `drc`, R34 | open |
 
 ## What is closed and what is open
 
-The target table above is run R31's. On the last full run, R34 (commit
-24a55e6, from an empty build folder), these are closed: setup (+0.234 ns),
-every electrical item (slew, capacitance and fanout in every mode and
-corner), antenna, every clock item, LVS, the RTL match and equivalence, the
-constrained, crossings and exceptions items, IR drop, power and the nine own
-checks. The routed ECO is a stage of `make final`.
+The target table above is run R34's. On run R34 (commit 24a55e6, from an
+empty build folder), these are closed: setup (+0.234 ns), every electrical
+item (slew, capacitance and fanout in every mode and corner), antenna,
+every clock item, LVS, the RTL match and equivalence, the constrained,
+crossings and exceptions items, IR drop, power and the nine own checks. On
+run R36, setup (+0.277 ns), electrical and antenna passed in the sign-off
+items that ran at this commit. The routed ECO is a stage of `make final`.
 
-Open on R34:
+Open, each in `signoff/pending` with its figure and cause:
 
-- `slack`: hold -0.002891 ns on the scan input of
-  `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast corner, which
-  the ECO's hold repair left; commit 4184411 gives such an endpoint a delay
-  cell, not yet in a full run;
-- `routing` and `drc`: minimum-area misses on Metal2 to Metal4 and four
-  Metal2 spacing markers, from the router's patches that the ECO's last
-  extraction removed; commit 5ae7dfc keeps them, not yet in a full run.
-  Neither has a pending row: they are failures of that run, not accepted
-  items;
+- `slack`: hold -0.000207 ns on the scan input of
+  `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast corner (R36;
+  R34: -0.002891 ns), which the ECO's hold repair left; commit 1438907
+  gives such an endpoint a delay cell ahead of hold repair, not yet in a
+  full run;
 - `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row in `signoff/pending`), tried again in R34's run, for which
-  `make top-layer` stands in.
+  `tool:` row), tried again in R34's run, for which `make top-layer` stands
+  in.
+
+R34's routing and DRC misses (the router's patches lost after the ECO's
+last extraction) have no pending row: they are failures of that run, and
+commit 5ae7dfc removes their cause; R36's DRC and routing items had not
+ended at this commit.
 
 The hand-off views of R31 are in runs/runs.rst, section 2.33, with what was
-rebuilt and read back.
+rebuilt and read back. No views were built from R34 or R36.
 
 Weaknesses found in this session's runs, beside the open rows:
 
