@@ -15,7 +15,7 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (run R31) in one flat level, ``norma_asrc``. Function, ports and
+cells (runs R31 and R34) in one flat level, ``norma_asrc``. Function, ports and
 registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
@@ -437,24 +437,23 @@ come with them.
 =============
 
 The design is not signed off. The open items of the sign-off configuration
-stand as listed below, with the figures and causes of run R31,
-``make signoff`` in a clean checkout of commit 332ca4a whose build folder
-held run R30's results up to detailed route (the same inputs at both
-commits; runs/runs.rst, sections 2.32 and 2.33). Setup, hold and every
-clock item are met in every mode and corner on R31. The file
-signoff/pending carries the same items.
+stand as listed below, with the figures and causes of run R36, the ECO of
+commit 5ae7dfc on the routed stages of run R34 (``make signoff`` from an
+empty build folder at commit 24a55e6; runs/runs.rst, sections 2.36 and
+2.37). Setup (+0.277 ns), every electrical item and antenna pass on R36 in
+the sign-off items that had ended when this was written; R34 passed every
+clock item, LVS, IR drop and power. The file signoff/pending carries the
+same items.
 
-.. table:: Open items, run R31
+.. table:: Open items, run R36
 
    ============ ==========================================================================================
    Item         Figure and cause
    ============ ==========================================================================================
-   antenna      1 net over its antenna ratio, ``u_core.cf_bank[0]`` on Metal2 at the input of a hold
-                cell (277.75 against 200), left after the ECO's last gate diode rounds
-   electrical   ``A_BIST_EN`` of elastic buffers 0, 2 and 4 and coefficient bank 0, one net along the west
-                comb, over its 1.00 ns slew limit in every mode (1.676 ns slow, 1.376 ns typical,
-                1.147 ns fast), and 2 drivers over 300 fF at the slow corner (331.8 and 311.3 fF) and 1
-                at typical (302.4 fF); no fanout miss
+   slack        hold -0.000207 ns in shift mode at the fast corner on one of 21,314 endpoints,
+                ``w_addr[16]`` to the scan input of ``u_core.u_pp_engine.w_addr[7]`` (R34: -0.002891 ns);
+                the ECO's hold repair left it, and commit 1438907 gives such an endpoint a delay cell,
+                not yet in a full run
    routing      sign-off's top-layer item counts the 40 signal ports on their bond pads (TopMetal2)
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads
