@@ -187,7 +187,7 @@ release 1.0's (run R15) in section 2.18.
 | Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R34 | met |
 | Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R34 | met |
 | No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R34 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14 (R34); planted faults in `g_coef[2]` and `g_ebuf[5]` failed their macro alone on R31 (BIST_RESULT 0x0400, 0x0020), not run on R34 | `make bist-netlist`, R34, R31 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14 (R34); planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone on R36's netlist (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R34, R36 | met |
 | Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R34 | met |
 | Antenna | clean | no net over its ratio; R36 the same | sign-off `antenna`, R34, R36 | met |
 | LVS | clean | 26 of 26 | sign-off `lvs`, R34 | met |
