@@ -270,8 +270,9 @@ It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and prints the count of passed and
 failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
-clone at commit a1b9df3, and 16 minutes with `NUM_CORES=2` at commit
-3c2d969.
+clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
+and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
+at commit 6eac6af.
 
 Other targets:
 
