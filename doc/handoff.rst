@@ -213,5 +213,8 @@ sign-off scripts (Norma-ASRC own sign-off scripts, section 8). On run R24,
 ``make views VIEWS_THREADS=4`` after that run's ``make signoff`` at commit
 7c55902 rebuilt every view and read it back, with a largest difference of
 0.037 ns over the three corners, on run R27 (commit 7eb875d) the same
-command gave 0.0371 ns, and on run R31 (commit 332ca4a) 0.0370 ns. Each
-timing model is written in a session that loads its own corner alone.
+command gave 0.0371 ns, on run R31 (commit 332ca4a) 0.0370 ns, and on run
+R36 (the flow of commit 5ae7dfc, ``make views VIEWS_THREADS=2`` during its
+sign-off, once sign-off's parasitics were written) 0.0371 ns, with the GDS,
+the abstract on its 72 bond pads and the netlist read back. Each timing
+model is written in a session that loads its own corner alone.
