@@ -41,9 +41,10 @@ antenna ratio) and setup +0.277 ns, with hold 0.207 ps short on one of
     FAIL  slack        59 of 60 items passed
             fail hold/shift/fast_1p32V_m40C: -0.000207 ns (at least 0), u_core.u_pp_engine.w_addr[16]$_DFF_PN0_/Q to u_core.u_pp_engine.w_addr[7]$_DFF_PN0_/SCD; 1 of 21314 endpoints miss, by 0.000207 ns in all
 
-That miss is in `signoff/pending` with its cause (commit 4631372). R36's
-full sign-off and own checks had not ended at this commit, so its DRC, LVS
-and routing items are not known here.
+That miss is in `signoff/pending` with its cause (commit 4631372). In
+R36's full sign-off, which had not ended at this commit, `routing` read
+only the `tool:` row of the top layer open (no minimum-area or spacing
+miss), and power and IR drop passed; its DRC and LVS are not known here.
 
 R34's verdict, its full run from an empty build folder:
 
@@ -128,9 +129,10 @@ R34's routed stages) once R34's routing item showed the lost patches. R34
 and R36 are above.
 
 CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
-`NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes:
-bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
-the early sign-off run ("4 passed, 0 failed").
+`NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes
+and of commit 37cda76 in 20: bench, coverage, mutants (86.7% and 75.0%),
+the floorplan check, gating and the early sign-off run ("4 passed, 0
+failed").
 
 ## Releases
 
