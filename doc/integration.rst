@@ -440,10 +440,10 @@ The design is not signed off. The open items of the sign-off configuration
 stand as listed below, with the figures and causes of run R36, the ECO of
 commit 5ae7dfc on the routed stages of run R34 (``make signoff`` from an
 empty build folder at commit 24a55e6; runs/runs.rst, sections 2.36 and
-2.37). Setup (+0.277 ns), every electrical item and antenna pass on R36 in
-the sign-off items that had ended when this was written; R34 passed every
-clock item, LVS, IR drop and power. The file signoff/pending carries the
-same items.
+2.37), whose verdict is SIGNOFF OPEN on these two items alone: setup
+(+0.277 ns), every electrical item, antenna, DRC, LVS, every clock item, IR
+drop and power pass on R36. The file signoff/pending carries the same
+items.
 
 .. table:: Open items, run R36
 

@@ -30,23 +30,24 @@ The design is not signed off. The best database is run R36:
 R34's stages up to detailed route by their inputs' content and R36 rebuilt
 the ECO, the GDS, the fill and the sign-off (runs/runs.rst, section 2.37).
 R34 is the same command in a clean clone of commit 24a55e6 from an empty
-build folder (section 2.36); the two commits differ in the ECO alone.
+build folder (section 2.36); the two commits differ in the ECO alone. R36's
+checkout was at commit 4631372 (the pending rows) for its sign-off step.
+Its verdict:
 
-`signoff run --only slack,electrical,antenna` on R36's results, once its
-finish stage had ended, read `antenna` and `electrical` passed (no pin over
-its slew, capacitance or fanout limit in any mode or corner, no net over its
-antenna ratio) and setup +0.277 ns, with hold 0.207 ps short on one of
-21,314 endpoints:
+    SIGNOFF OPEN norma_asrc (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-    FAIL  slack        59 of 60 items passed
-            fail hold/shift/fast_1p32V_m40C: -0.000207 ns (at least 0), u_core.u_pp_engine.w_addr[16]$_DFF_PN0_/Q to u_core.u_pp_engine.w_addr[7]$_DFF_PN0_/SCD; 1 of 21314 endpoints miss, by 0.000207 ns in all
+- `slack`: setup +0.277 ns; hold 0.207 ps short on one of 21,314
+  endpoints, in `signoff/pending` with its cause (commit 4631372):
 
-That miss is in `signoff/pending` with its cause (commit 4631372). In
-R36's full sign-off, which had not ended at this commit, `routing` read
-only the `tool:` row of the top layer open (no minimum-area or spacing
-miss), and power and IR drop passed; its DRC and LVS are not known here.
+      fail hold/shift/fast_1p32V_m40C: -0.000207 ns (at least 0), u_core.u_pp_engine.w_addr[16]$_DFF_PN0_/Q to u_core.u_pp_engine.w_addr[7]$_DFF_PN0_/SCD; 1 of 21314 endpoints miss, by 0.000207 ns in all
 
-R34's verdict, its full run from an empty build folder:
+- `routing`: the `tool:` row of the top layer alone;
+- every other item passed: DRC with density, LVS, antenna, electrical (no
+  pin over its slew, capacitance or fanout limit in any mode or corner),
+  every clock item, IR drop, power, the RTL match and equivalence, the bench,
+  gate-level simulation, coverage and mutants.
+
+R34's verdict, the full run from an empty build folder:
 
     SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: routing, antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -157,53 +158,50 @@ commit 63a741e end that.
 
 ## Targets and results
 
-Each target against run R34, from the sign-off run and the own checks of
-its `make signoff` in a clean clone of commit 24a55e6 with an empty build
-folder ("9 passed, 1 failed": the nine own checks passed, and the failure
-is the sign-off verdict above; typical corner with sign-off's extracted
-SPEF for power), and run R36's figure beside it where its sign-off items
-had ended at this commit. R31's figures are in runs/runs.rst, section 2.33,
-release 1.0's (run R15) in section 2.18.
+Each target against run R36, from its sign-off run and its own checks
+("10 passed, 0 failed", the sign-off step counting its OPEN verdict as
+passed; typical corner with sign-off's extracted SPEF for power), and R34's
+figure beside it where R34 differs. R31's figures are in runs/runs.rst,
+section 2.33, release 1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R34 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R34 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R34 | met |
-| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R34 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R34 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R34 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R34 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R34 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R34 | met |
-| Setup, every mode, slow corner | at least 0 | +0.234 ns; R36 +0.277 ns | sign-off `slack`, R34, R36 | met |
-| Hold, every mode and corner | at least 0 | -0.002891 ns on one endpoint; R36 -0.000207 ns on the same | sign-off `slack`, R34, R36 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner; R36 the same | sign-off `electrical`, R34, R36 | met |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.224 ns; 0.801 ns | sign-off `clocks`, R34 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 98 ps | sign-off `clocks`, R34 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R34 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R34 | met |
-| Idle cell power | at most 15% of full load | 10.3% of 45.4 mW | `make power`, R34 | met |
-| Partial cell power | at most 40% of full load | 36.4% | `make power`, R34 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R34 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R34 | met |
-| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R34 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R34 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14 (R34); planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone on R36's netlist (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R34, R36 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R34 | met |
-| Antenna | clean | no net over its ratio; R36 the same | sign-off `antenna`, R34, R36 | met |
-| LVS | clean | 26 of 26 | sign-off `lvs`, R34 | met |
-| DRC | clean, no waiver | M2.d 47,002, M3.d 7,019, M4.d 1,866 and M2.b 4 markers (patches lost after the ECO's last extraction, commit 5ae7dfc) | sign-off `drc`, R34 | open |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R36 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R36 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R36 | met |
+| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R36 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R36 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R36 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R36 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R36 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R36 | met |
+| Setup, every mode, slow corner | at least 0 | +0.277 ns (R34: +0.234 ns) | sign-off `slack`, R36 | met |
+| Hold, every mode and corner | at least 0 | -0.000207 ns on one of 21,314 endpoints (R34: -0.002891 ns on the same) | sign-off `slack`, R36 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner (R34 the same) | sign-off `electrical`, R36 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.223 ns; 0.804 ns | sign-off `clocks`, R36 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 103 ps | sign-off `clocks`, R36 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R36 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R36 | met |
+| Idle cell power | at most 15% of full load | 10.3% of 45.5 mW | `make power`, R36 | met |
+| Partial cell power | at most 40% of full load | 36.4% | `make power`, R36 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R36 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R36 | met |
+| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R36 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R36 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R36 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R36 | met |
+| Antenna | clean | no net over its ratio | sign-off `antenna`, R36 | met |
+| LVS | clean | 26 of 26 | sign-off `lvs`, R36 | met |
+| DRC | clean, no waiver | passed, with density (R34: minimum-area misses from the lost patches) | sign-off `drc`, R36 | met |
 
 ## What is closed and what is open
 
-The target table above is run R34's. On run R34 (commit 24a55e6, from an
-empty build folder), these are closed: setup (+0.234 ns), every electrical
-item (slew, capacitance and fanout in every mode and corner), antenna,
-every clock item, LVS, the RTL match and equivalence, the constrained,
-crossings and exceptions items, IR drop, power and the nine own checks. On
-run R36, setup (+0.277 ns), electrical and antenna passed in the sign-off
-items that ran at this commit. The routed ECO is a stage of `make final`.
+Closed on run R36's sign-off run: setup, every electrical item (slew,
+capacitance and fanout in every mode and corner), antenna, DRC with the
+density windows, LVS, every clock item, the RTL match and equivalence, the
+constrained, crossings and exceptions items, IR drop and power; and the ten
+own-check steps on its final database. The routed ECO is a stage of
+`make final`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -213,13 +211,11 @@ Open, each in `signoff/pending` with its figure and cause:
   gives such an endpoint a delay cell ahead of hold repair, not yet in a
   full run;
 - `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row), tried again in R34's run, for which `make top-layer` stands
-  in.
+  `tool:` row), tried again in R34's and R36's runs, for which
+  `make top-layer` stands in.
 
-R34's routing and DRC misses (the router's patches lost after the ECO's
-last extraction) have no pending row: they are failures of that run, and
-commit 5ae7dfc removes their cause; R36's DRC and routing items had not
-ended at this commit.
+R36 did not start from an empty build folder: its stages up to detailed
+route are R34's, kept by their inputs' content, and R34 started empty.
 
 The hand-off views were rebuilt from R36's final database and read back,
 within 0.0371 ns of flat timing (runs/runs.rst, section 2.37).
