@@ -316,9 +316,10 @@ proc clock_pin_drivers {round} {
     utl::info FLW 961 "round $round: [dict size $resized] clock drivers resized, $left clock pins left over"
 }
 
-# An endpoint that hold repair leaves below zero gets a delay cell
-# (ECO_HOLD_CELL) ahead of its pin, provided that its worst setup slack is at
-# least ECO_HOLD_CELL_SETUP ns. In run R34, repair_timing -hold named
+# An endpoint below zero for hold gets a delay cell (ECO_HOLD_CELL) ahead of
+# its pin, provided that its worst setup slack is at least
+# ECO_HOLD_CELL_SETUP ns. repair_round calls it after hold repair in a full
+# round and ahead of it in a closing round. In run R34, repair_timing -hold named
 # u_core.u_pp_engine.w_addr[7]'s scan input (SCD) at -0.002 ns at the fast
 # corner in its last three rounds, inserted nothing on its path and reported
 # every endpoint fixed, and sign-off read the path at -0.002891 ns in shift
