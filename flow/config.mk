@@ -235,10 +235,15 @@ export ECO_DONT_USE = sg13g2_buf_1
 # and gate diodes (eco_repair.tcl)
 export ECO_CLOSING_ROUNDS = 2
 
-# An endpoint that hold repair leaves below zero gets a sg13g2_dlygate4sd1_1
-# ahead of its pin if its setup slack is at least 1.0 ns (eco_repair.tcl)
+# An endpoint below 0.01 ns for hold gets a sg13g2_dlygate4sd1_1 ahead of
+# its pin if its setup slack is at least 1.0 ns (eco_repair.tcl). The
+# threshold is above zero because the ECO's extraction and sign-off's read
+# hold a few ps apart: in run R36 the ECO read u_core.u_pp_engine.w_addr[7]'s
+# scan input at -0.002 ns and sign-off at -0.000207 ns, so an endpoint that
+# the ECO reads just above zero can come out below it at sign-off.
 export ECO_HOLD_CELL       = sg13g2_dlygate4sd1_1
 export ECO_HOLD_CELL_SETUP = 1.0
+export ECO_HOLD_CELL_BELOW = 0.01
 
 # Legalization reach of every ECO placement step, in um across and up. The
 # channel between the west column's g_ebuf[6] and g_ebuf[4] macros is full

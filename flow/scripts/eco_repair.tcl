@@ -316,9 +316,9 @@ proc clock_pin_drivers {round} {
     utl::info FLW 961 "round $round: [dict size $resized] clock drivers resized, $left clock pins left over"
 }
 
-# An endpoint below zero for hold gets a delay cell (ECO_HOLD_CELL) ahead of
-# its pin, provided that its worst setup slack is at least
-# ECO_HOLD_CELL_SETUP ns. repair_round calls it after hold repair in a full
+# An endpoint below ECO_HOLD_CELL_BELOW ns for hold gets a delay cell
+# (ECO_HOLD_CELL) ahead of its pin, provided that its worst setup slack is at
+# least ECO_HOLD_CELL_SETUP ns. repair_round calls it after hold repair in a full
 # round and ahead of it in a closing round. In run R34, repair_timing -hold named
 # u_core.u_pp_engine.w_addr[7]'s scan input (SCD) at -0.002 ns at the fast
 # corner in its last three rounds, inserted nothing on its path and reported
@@ -330,7 +330,7 @@ proc hold_delay_cells {round} {
     set ends [dict create]
     foreach corner $::env(CORNERS) {
         foreach end [find_timing_paths -path_delay min -scenes $corner -sort_by_slack \
-                         -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+                         -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_CELL_BELOW)] {
             set name [get_full_name [[$end path] pin]]
             if {![dict exists $ends $name]} {
                 dict set ends $name [list $corner [expr {[$end slack] * 1e9}]]
@@ -363,7 +363,7 @@ proc hold_delay_cells {round} {
             $round $name $hold $corner $setup [get_full_name $cell] $::env(ECO_HOLD_CELL)]
         lappend cells $cell
     }
-    utl::info FLW 963 "round $round: [llength $cells] delay cells ahead of hold endpoints below zero"
+    utl::info FLW 963 "round $round: [llength $cells] delay cells ahead of hold endpoints below $::env(ECO_HOLD_CELL_BELOW) ns"
 }
 
 # Nets whose wires no longer fit their pins: every net on a cell that is
