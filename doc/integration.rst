@@ -15,7 +15,7 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (runs R31 and R34) in one flat level, ``norma_asrc``. Function, ports and
+cells (runs R31, R34 and R37) in one flat level, ``norma_asrc``. Function, ports and
 registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
@@ -436,24 +436,18 @@ come with them.
 10 Open items
 =============
 
-The design is not signed off. The open items of the sign-off configuration
-stand as listed below, with the figures and causes of run R36, the ECO of
-commit 5ae7dfc on the routed stages of run R34 (``make signoff`` from an
-empty build folder at commit 24a55e6; runs/runs.rst, sections 2.36 and
-2.37), whose verdict is SIGNOFF OPEN on these two items alone: setup
-(+0.277 ns), every electrical item, antenna, DRC, LVS, every clock item, IR
-drop and power pass on R36. The file signoff/pending carries the same
-items.
+The design is not signed off. Release 1.1 is run R37, one
+``make signoff`` from an empty build folder at commit a222f5d, whose
+sign-off step ran at commit ca4511f (runs/runs.rst, section 2.38). Its
+verdict is SIGNOFF OPEN on the one item below: setup (+0.286 ns) and hold (+0.041 ns) in every mode and corner,
+every electrical item, antenna, DRC, LVS, every clock item, IR drop and
+power pass on R37. The file signoff/pending carries the same item.
 
-.. table:: Open items, run R36
+.. table:: Open items, run R37
 
    ============ ==========================================================================================
    Item         Figure and cause
    ============ ==========================================================================================
-   slack        hold -0.000207 ns in shift mode at the fast corner on one of 21,314 endpoints,
-                ``w_addr[16]`` to the scan input of ``u_core.u_pp_engine.w_addr[7]`` (R34: -0.002891 ns);
-                the ECO's hold repair left it, and commit 1438907 gives such an endpoint a delay cell,
-                not yet in a full run
    routing      sign-off's top-layer item counts the 40 signal ports on their bond pads (TopMetal2)
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads

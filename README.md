@@ -11,9 +11,8 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R36's final database
-(`6_final.odb` of the variant `base`, the flow of commit 5ae7dfc on run
-R34's routed stages). Standard cells are
+The picture was drawn by `make layout-image` from run R37's final database
+(`6_final.odb` of the variant `base`, release 1.1). Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
@@ -24,56 +23,61 @@ builder moves the gates from their row under the pad towards their flops
 
 ## State of the design
 
-The design is not signed off. The best database is run R36:
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` with the flow of commit
-5ae7dfc, whose build folder was a copy of run R34's; `stage_hash.py` kept
-R34's stages up to detailed route by their inputs' content and R36 rebuilt
-the ECO, the GDS, the fill and the sign-off (runs/runs.rst, section 2.37).
-R34 is the same command in a clean clone of commit 24a55e6 from an empty
-build folder (section 2.36); the two commits differ in the ECO alone. R36's
-checkout was at commit 4631372 (the pending rows) for its sign-off step.
-Its verdict:
+The design is not signed off: its verdict is SIGNOFF OPEN, with the `tool:`
+row of the top layer as the one open item. Release 1.1 is run R37:
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
+commit a222f5d with an empty build folder (runs/runs.rst, section 2.38).
+Its checkout was brought to commit ca4511f, which removes R36's hold row
+from `signoff/pending` and changes no file that a stage reads, after the
+ECO and before the sign-off step; so a clean `make signoff` at ca4511f
+builds the same database. Its stages up to detailed route are byte for byte
+those of run R34, the same command from an empty build folder at commit
+24a55e6 (`5_2_route.odb` has the same MD5 sum). Its verdict:
 
-    SIGNOFF OPEN norma_asrc (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN norma_asrc (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-- `slack`: setup +0.277 ns; hold 0.207 ps short on one of 21,314
-  endpoints, in `signoff/pending` with its cause (commit 4631372):
+- `routing`: the `tool:` row of the top layer alone. The item counts the
+  40 signal ports' pins on their bond pads (TopMetal2) as nets above
+  Metal5, and `[routing]` has no setting to exempt a bond pad; the own
+  check `make top-layer` stands in for it (no signal shape above Metal5
+  outside the pads) and passed. It was tried again in R37's run with
+  signoff 1.6d and still counts the 40 port pins;
+- every other item passed: `slack` (60 of 60: setup +0.286 ns, hold
+  +0.041 ns, every mode and corner), `electrical` (no pin over its slew,
+  capacitance or fanout limit in any mode or corner), `antenna`, `drc`
+  with density, `lvs` (26 of 26), every `clocks` item, `ir`, `power`,
+  the RTL match and equivalence, the bench, gate-level simulation,
+  coverage and mutants.
 
-      fail hold/shift/fast_1p32V_m40C: -0.000207 ns (at least 0), u_core.u_pp_engine.w_addr[16]$_DFF_PN0_/Q to u_core.u_pp_engine.w_addr[7]$_DFF_PN0_/SCD; 1 of 21314 endpoints miss, by 0.000207 ns in all
+The own checks on R37's final database read "10 passed, 0 failed" (the
+sign-off step counting its OPEN verdict as passed), and memory BIST on its
+final netlist with a planted fault failed the faulty macro alone
+(`g_coef[2]`: BIST_RESULT 0x0400; `g_ebuf[5]`: 0x0020). The hand-off
+views were rebuilt from R37's final database and read back, within
+0.0371 ns of flat timing at every corner (`make views`).
 
-- `routing`: the `tool:` row of the top layer alone;
-- every other item passed: DRC with density, LVS, antenna, electrical (no
-  pin over its slew, capacitance or fanout limit in any mode or corner),
-  every clock item, IR drop, power, the RTL match and equivalence, the bench,
-  gate-level simulation, coverage and mutants.
+R37 closed the last timing miss of runs R34 and R36: the scan input of
+`u_core.u_pp_engine.w_addr[7]`, fed straight from `w_addr[16]`, which
+`repair_timing -hold` named below zero and left alone (R34: -0.002891 ns,
+R36: -0.000207 ns at sign-off). R37's ECO gave it a delay cell ahead of
+hold repair in its first closing round, and sign-off read it with the rest
+at or above +0.041 ns.
 
-R34's verdict, the full run from an empty build folder:
+### Changes since R36
 
-    SIGNOFF FAIL norma_asrc (not signed off): 23 passed; failed: routing, antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+- the ECO's delay cell step (`hold_delay_cells`) runs ahead of hold repair
+  in the closing rounds, on the routed parasitics (commit 1438907), and
+  takes endpoints below 0.01 ns, not below zero (`ECO_HOLD_CELL_BELOW`,
+  commit a222f5d), since the ECO's extraction and sign-off's read R36's
+  miss 2 ps apart.
 
-- `electrical` and `antenna` failed only on run R31's pending rows, under
-  which nothing failed, and both rows were removed (commit 2ac4785);
-- `slack`: setup +0.234 ns, hold -0.002891 ns on the same scan path;
-- `routing` and `drc`: minimum-area misses on Metal2 to Metal4 (47,002
-  M2.d markers in the GDS) and 4 Metal2 spacing markers, because the ECO's
-  last step was an extraction, which removed the router's patches from the
-  database (fixed in R36's flow by commit 5ae7dfc); and the `tool:` row of
-  the top layer.
-
-LVS, the clocks, IR drop, power and the nine own checks passed on R34.
-
-The hold miss has one cause in both runs: in the ECO's closing rounds
-`repair_timing -hold` inserted nothing on that path and then read it within
-its margin, so the delay cell step after it (commit 4184411) found nothing.
-Commit 1438907 runs the delay cell step ahead of hold repair in the closing
-rounds, on the routed parasitics; on R36's ECO output it gave the endpoint
-a delay cell and the path read +0.095 ns before routing. No full run has
-taken it yet.
-
-The previous best database, run R31 (commit 332ca4a on run R30's routed
-stages, runs/runs.rst, section 2.33), passed setup (+0.078 ns), hold
-(+0.029 ns), DRC and LVS, and left one antenna net, six slew and three
-capacitance misses, and the `tool:` row open. Release 1.0 is run R15.
+Run R36 (the flow of commit 5ae7dfc on R34's routed stages, section 2.37)
+ended SIGNOFF OPEN on that hold miss and the `tool:` row; R34 (section
+2.36) failed on minimum-area misses from the router's patches that an
+in-session extraction removed, which commit 5ae7dfc ended. The best
+database before them, run R31 (commit 332ca4a on run R30's routed stages,
+section 2.33), left one antenna net, six slew and three capacitance misses
+and the `tool:` row open. Release 1.0 is run R15.
 
 ### Changes since R31
 
@@ -139,13 +143,12 @@ failed").
 
 Releases are named by their commit; the repository carries no tags. Each
 row names the run whose database the release holds and the verdict of its
-sign-off run. No release 1.1 has been made: it waits for a verdict whose
-only open item is the `tool:` row of the top layer, and none of R24, R27,
-R31, R34 and R36 is one.
+sign-off run. Neither release is signed off: only SIGNOFF PASS is.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
 | 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
+| 1.1 | ca4511f | R37 | SIGNOFF OPEN: 27 passed; open: routing | routing (top layer, tool) |
 
 Release 1.0's figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
@@ -156,69 +159,71 @@ being the verdict). A clean `make signoff` at commit ccd34bc rebuilt R15
 exactly (setup -1.822 ns, cell area 1,314,919 um2); the flow changes of
 commit 63a741e end that.
 
+Release 1.1's figures come from run R37, one
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from an empty build folder
+in a clean clone of commit a222f5d, whose checkout was at commit ca4511f
+(the pending list alone) for its sign-off step; runs/signoff.csv is that
+record. The own checks passed ("10 passed, 0 failed"), and the hand-off
+views, the layout picture, the target table below and the integration notes
+are R37's.
+
 ## Targets and results
 
-Each target against run R36, from its sign-off run and its own checks
-("10 passed, 0 failed", the sign-off step counting its OPEN verdict as
-passed; typical corner with sign-off's extracted SPEF for power), and R34's
-figure beside it where R34 differs. R31's figures are in runs/runs.rst,
-section 2.33, release 1.0's (run R15) in section 2.18.
+Each target against run R37 (release 1.1), from its sign-off run and its
+own checks ("10 passed, 0 failed", the sign-off step counting its OPEN
+verdict as passed; typical corner with sign-off's extracted SPEF for power).
+R36's and R34's figures are in runs/runs.rst, sections 2.36 and 2.37,
+R31's in section 2.33, release 1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R36 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R36 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R36 | met |
-| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R36 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R36 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R36 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R36 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R36 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R36 | met |
-| Setup, every mode, slow corner | at least 0 | +0.277 ns (R34: +0.234 ns) | sign-off `slack`, R36 | met |
-| Hold, every mode and corner | at least 0 | -0.000207 ns on one of 21,314 endpoints (R34: -0.002891 ns on the same) | sign-off `slack`, R36 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner (R34 the same) | sign-off `electrical`, R36 | met |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.223 ns; 0.804 ns | sign-off `clocks`, R36 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 103 ps | sign-off `clocks`, R36 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R36 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R36 | met |
-| Idle cell power | at most 15% of full load | 10.3% of 45.5 mW | `make power`, R36 | met |
-| Partial cell power | at most 40% of full load | 36.4% | `make power`, R36 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R36 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R36 | met |
-| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R36 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R36 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R36 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads | `make top-layer`, R36 | met |
-| Antenna | clean | no net over its ratio | sign-off `antenna`, R36 | met |
-| LVS | clean | 26 of 26 | sign-off `lvs`, R36 | met |
-| DRC | clean, no waiver | passed, with density (R34: minimum-area misses from the lost patches) | sign-off `drc`, R36 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R37 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R37 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R37 | met |
+| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R37 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R37 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R37 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R37 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R37 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R37 | met |
+| Setup, every mode, slow corner | at least 0 | +0.286 ns | sign-off `slack`, R37 | met |
+| Hold, every mode and corner | at least 0 | +0.041 ns (shift and func, fast corner) | sign-off `slack`, R37 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R37 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.223 ns; 0.805 ns | sign-off `clocks`, R37 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 103 ps | sign-off `clocks`, R37 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R37 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R37 | met |
+| Idle cell power | at most 15% of full load | 10.3% of 45.5 mW | `make power`, R37 | met |
+| Partial cell power | at most 40% of full load | 36.4% | `make power`, R37 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R37 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R37 | met |
+| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R37 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R37 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R37 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads (sign-off's `top_layer` row open, `tool:`) | `make top-layer`, R37 | met by the own check |
+| Antenna | clean | no net over its ratio | sign-off `antenna`, R37 | met |
+| LVS | clean | 26 of 26 | sign-off `lvs`, R37 | met |
+| DRC | clean, no waiver | passed, with density | sign-off `drc`, R37 | met |
 
 ## What is closed and what is open
 
-Closed on run R36's sign-off run: setup, every electrical item (slew,
-capacitance and fanout in every mode and corner), antenna, DRC with the
-density windows, LVS, every clock item, the RTL match and equivalence, the
-constrained, crossings and exceptions items, IR drop and power; and the ten
-own-check steps on its final database. The routed ECO is a stage of
-`make final`.
+Closed on run R37's sign-off run (release 1.1, from an empty build
+folder): setup and hold in every mode and corner, every electrical item
+(slew, capacitance and fanout), antenna, DRC with the density windows, LVS,
+every clock item, the RTL match and equivalence, the constrained, crossings
+and exceptions items, IR drop and power; and the ten own-check steps on its
+final database. The routed ECO is a stage of `make final`.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- `slack`: hold -0.000207 ns on the scan input of
-  `u_core.u_pp_engine.w_addr[7]` in shift mode at the fast corner (R36;
-  R34: -0.002891 ns), which the ECO's hold repair left; commit 1438907
-  gives such an endpoint a delay cell ahead of hold repair, not yet in a
-  full run;
 - `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row), tried again in R34's and R36's runs, for which
-  `make top-layer` stands in.
+  `tool:` row), tried again in R34's, R36's and R37's runs with signoff
+  1.6d, for which `make top-layer` stands in. While it stands, the verdict
+  is SIGNOFF OPEN and the design is not signed off.
 
-R36 did not start from an empty build folder: its stages up to detailed
-route are R34's, kept by their inputs' content, and R34 started empty.
-
-The hand-off views were rebuilt from R36's final database and read back,
-within 0.0371 ns of flat timing (runs/runs.rst, section 2.37).
+The hand-off views were rebuilt from R37's final database, one corner a
+session, and read back, within 0.0371 ns of flat timing at the slow,
+typical and fast corners (runs/runs.rst, section 2.38).
 
 Weaknesses found in this session's runs, beside the open rows:
 
@@ -244,8 +249,13 @@ Weaknesses found in this session's runs, beside the open rows:
   what remains, but drivers from the stages before routing keep their
   sizes;
 - `repair_timing -hold` left one endpoint below zero in R34's last three
-  rounds while reporting every endpoint fixed; `hold_delay_cells` stands in
-  for it there;
+  rounds, and in R36's closing rounds, while reporting every endpoint
+  fixed; `hold_delay_cells` stands in for it there (R37), and its
+  threshold of 0.01 ns is the only margin against the few ps by which the
+  ECO's extraction and sign-off's read hold apart;
+- R37's worst hold is +0.041 ns at the fast corner: the ECO's last hold
+  repair reached its 0.05 ns margin on the estimate, and the route after
+  it took 9 ps back (its own extraction read +0.041 ns too);
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
   (runs/runs.rst, section 2.32).
