@@ -29,8 +29,9 @@ row of the top layer as the one open item. Release 1.1 is run R37:
 commit a222f5d with an empty build folder (runs/runs.rst, section 2.38).
 Its checkout was brought to commit ca4511f, which removes R36's hold row
 from `signoff/pending` and changes no file that a stage reads, after the
-ECO and before the sign-off step; so a clean `make signoff` at ca4511f
-builds the same database. Its stages up to detailed route are byte for byte
+ECO and before the sign-off step, so a clean `make signoff` at ca4511f
+reads the same stage inputs as R37 (no run was started at ca4511f itself).
+Its stages up to detailed route are byte for byte
 those of run R34, the same command from an empty build folder at commit
 24a55e6 (`5_2_route.odb` has the same MD5 sum). Its verdict:
 
