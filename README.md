@@ -136,9 +136,10 @@ and R36 are above.
 
 CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
 `NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes
-and of commit 37cda76 in 20: bench, coverage, mutants (86.7% and 75.0%),
-the floorplan check, gating and the early sign-off run ("4 passed, 0
-failed").
+and of commit 37cda76 in 20, and at release 1.1 from a clean clone of
+commit e84fb01 in 20 (10:40 to 10:59): bench, coverage, mutants (86.7% and
+75.0%), the floorplan check, gating and the early sign-off run ("4 passed,
+0 failed").
 
 ## Releases
 
@@ -281,7 +282,7 @@ the flow through placement with the floorplan and scan checks, and
 failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
 clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
 and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
-at commit 6eac6af.
+at commit 6eac6af, 20 minutes the same way at commit e84fb01.
 
 Other targets:
 
