@@ -31,9 +31,12 @@ Its checkout was brought to commit ca4511f, which removes R36's hold row
 from `signoff/pending` and changes no file that a stage reads, after the
 ECO and before the sign-off step, so a clean `make signoff` at ca4511f
 reads the same stage inputs as R37 (no run was started at ca4511f itself).
-Its stages up to detailed route are byte for byte
+At commit 0021487, whose stage inputs are the same, `make signoff` on
+R37's build folder kept every stage and gave the same verdict with the
+`record` item passing, its figures equal to R37's record (runs/runs.rst,
+section 2.38). R37's stages up to detailed route are byte for byte
 those of run R34, the same command from an empty build folder at commit
-24a55e6 (`5_2_route.odb` has the same MD5 sum). Its verdict:
+24a55e6 (`5_2_route.odb` has the same MD5 sum). R37's verdict:
 
     SIGNOFF OPEN norma_asrc (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
