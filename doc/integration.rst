@@ -439,9 +439,9 @@ come with them.
 The design is not signed off. Release 1.1 is run R37, one
 ``make signoff`` from an empty build folder at commit a222f5d, whose
 sign-off step ran at commit ca4511f (runs/runs.rst, section 2.38). Its
-verdict is SIGNOFF OPEN on the one item below: setup (+0.286 ns) and hold (+0.041 ns) in every mode and corner,
-every electrical item, antenna, DRC, LVS, every clock item, IR drop and
-power pass on R37. The file signoff/pending carries the same item.
+verdict is SIGNOFF OPEN on the one item below: setup (+0.286 ns) and hold
+(+0.041 ns) in every mode and corner, every electrical item, antenna, DRC,
+LVS, every clock item, IR drop and power pass on R37. The file signoff/pending carries the same item.
 
 .. table:: Open items, run R37
 
