@@ -217,8 +217,9 @@ command gave 0.0371 ns, on run R31 (commit 332ca4a) 0.0370 ns, and on run
 R36 (the flow of commit 5ae7dfc, ``make views VIEWS_THREADS=2`` during its
 sign-off, once sign-off's parasitics were written) 0.0371 ns, with the GDS,
 the abstract on its 72 bond pads and the netlist read back. The views of
-release 1.1 come from run R37 (``make views VIEWS_THREADS=2`` at commit
-ca4511f after its sign-off): 0.0371 ns, the GDS top cell with seal ring,
+release 1.1 come from run R38 (``make views VIEWS_THREADS=2`` at commit
+527c724 after its sign-off), as they came from R37 (at commit ca4511f) on
+the same database: 0.0371 ns, the GDS top cell with seal ring,
 fill and 72 bond pads, the abstract with 44 pins on 72 of 72 bond pads, and
 the netlist of 62,051 instances linked. Each timing
 model is written in a session that loads its own corner alone.

@@ -15,8 +15,8 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (runs R31, R34 and R37) in one flat level, ``norma_asrc``. Function, ports and
-registers are given in the chip
+cells (runs R31, R34, R37 and R38) in one flat level, ``norma_asrc``.
+Function, ports and registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
 
@@ -436,14 +436,16 @@ come with them.
 10 Open items
 =============
 
-The design is not signed off. Release 1.1 is run R37, one
-``make signoff`` from an empty build folder at commit a222f5d, whose
-sign-off step ran at commit ca4511f (runs/runs.rst, section 2.38). Its
-verdict is SIGNOFF OPEN on the one item below: setup (+0.286 ns) and hold
-(+0.041 ns) in every mode and corner, every electrical item, antenna, DRC,
-LVS, every clock item, IR drop and power pass on R37. The file signoff/pending carries the same item.
+The design is not signed off. Release 1.1 is run R38, one
+``make signoff`` from an empty build folder at commit 527c724
+(runs/runs.rst, section 2.39), which rebuilt the databases of run R37
+(section 2.38) and passed R37's record. Its verdict is SIGNOFF OPEN on the
+one item below: setup (+0.286 ns) and hold (+0.041 ns) in every mode and
+corner, every electrical item, antenna, DRC, LVS, every clock item, IR drop
+and power pass on R38, as on R37. The file signoff/pending carries the same
+item.
 
-.. table:: Open items, run R37
+.. table:: Open items, run R38
 
    ============ ==========================================================================================
    Item         Figure and cause

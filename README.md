@@ -12,7 +12,8 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 ![Routed layout](runs/layout_routed.png)
 
 The picture was drawn by `make layout-image` from run R37's final database
-(`6_final.odb` of the variant `base`, release 1.1). Standard cells are
+(`6_final.odb` of the variant `base`), which run R38 (release 1.1) rebuilt
+with the same MD5 sum. Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
@@ -24,41 +25,45 @@ builder moves the gates from their row under the pad towards their flops
 ## State of the design
 
 The design is not signed off: its verdict is SIGNOFF OPEN, with the `tool:`
-row of the top layer as the one open item. Release 1.1 is run R37:
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
-commit a222f5d with an empty build folder (runs/runs.rst, section 2.38).
-Its checkout was brought to commit ca4511f, which removes R36's hold row
-from `signoff/pending` and changes no file that a stage reads, after the
-ECO and before the sign-off step, so a clean `make signoff` at ca4511f
-reads the same stage inputs as R37 (no run was started at ca4511f itself).
-At commit 0021487, whose stage inputs are the same, `make signoff` on
-R37's build folder kept every stage and gave the same verdict with the
-`record` item passing, its figures equal to R37's record (runs/runs.rst,
-section 2.38). R37's stages up to detailed route are byte for byte
-those of run R34, the same command from an empty build folder at commit
-24a55e6 (`5_2_route.odb` has the same MD5 sum). R37's verdict:
+row of the top layer as the one open item. Release 1.1 is run R38:
+`make signoff NUM_CORES=14` in a clean clone of commit 527c724 with an
+empty build folder, from 12:59 to 16:44 on 26 December (3 h 45 min with the
+own checks), with no change to the checkout while it ran (runs/runs.rst,
+section 2.39). Its databases are those of run R37, the same command with
+`SIGNOFF_ARGS=--record` from an empty build folder at commit a222f5d, whose
+stage inputs are those of 527c724 (section 2.38): `5_2_route.odb`,
+`6_final.odb`, `6_final.v`, `6_final.def` and `6_final.sdc` have the same
+MD5 sums, `6_final.spef` differs in its date line alone, and KLayout's
+layout comparison reads `7_final.gds` the same as R37's (their bytes differ
+in the GDS time stamps). R38's sign-off compared its figures with R37's
+record in runs/signoff.csv, and the `record` item passed 17 of 17. R37's
+and R38's stages up to detailed route are byte for byte those of run R34,
+the same command from an empty build folder at commit 24a55e6
+(`5_2_route.odb` has the same MD5 sum). R38's verdict:
 
-    SIGNOFF OPEN norma_asrc (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN norma_asrc (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
 
 - `routing`: the `tool:` row of the top layer alone. The item counts the
   40 signal ports' pins on their bond pads (TopMetal2) as nets above
   Metal5, and `[routing]` has no setting to exempt a bond pad; the own
   check `make top-layer` stands in for it (no signal shape above Metal5
-  outside the pads) and passed. It was tried again in R37's run with
-  signoff 1.6d and still counts the 40 port pins;
+  outside the pads) and passed. It was tried again with signoff 1.6d in
+  R37's and R38's runs and on R37's database alone (`signoff run --only
+  routing`), and still counts the 40 port pins;
 - every other item passed: `slack` (60 of 60: setup +0.286 ns, hold
   +0.041 ns, every mode and corner), `electrical` (no pin over its slew,
   capacitance or fanout limit in any mode or corner), `antenna`, `drc`
   with density, `lvs` (26 of 26), every `clocks` item, `ir`, `power`,
   the RTL match and equivalence, the bench, gate-level simulation,
-  coverage and mutants.
+  coverage, mutants and the record.
 
-The own checks on R37's final database read "10 passed, 0 failed" (the
-sign-off step counting its OPEN verdict as passed), and memory BIST on its
-final netlist with a planted fault failed the faulty macro alone
-(`g_coef[2]`: BIST_RESULT 0x0400; `g_ebuf[5]`: 0x0020). The hand-off
-views were rebuilt from R37's final database and read back, within
-0.0371 ns of flat timing at every corner (`make views`).
+The own checks on R38's final database read "10 passed, 0 failed" (the
+sign-off step counting its OPEN verdict as passed), as on R37's, and memory
+BIST on R38's final netlist with a planted fault failed the faulty macro
+alone (`g_coef[2]`: BIST_RESULT 0x0400; `g_ebuf[5]`: 0x0020), as on R37's.
+The hand-off views were rebuilt from R38's final database and read back,
+within 0.0371 ns of flat timing at every corner (`make views`), as from
+R37's.
 
 R37 closed the last timing miss of runs R34 and R36: the scan input of
 `u_core.u_pp_engine.w_addr[7]`, fed straight from `w_addr[16]`, which
@@ -153,7 +158,7 @@ sign-off run. Neither release is signed off: only SIGNOFF PASS is.
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
 | 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
-| 1.1 | ca4511f | R37 | SIGNOFF OPEN: 27 passed; open: routing | routing (top layer, tool) |
+| 1.1 | 527c724 | R38 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
 
 Release 1.0's figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
@@ -164,56 +169,61 @@ being the verdict). A clean `make signoff` at commit ccd34bc rebuilt R15
 exactly (setup -1.822 ns, cell area 1,314,919 um2); the flow changes of
 commit 63a741e end that.
 
-Release 1.1's figures come from run R37, one
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from an empty build folder
-in a clean clone of commit a222f5d, whose checkout was at commit ca4511f
-(the pending list alone) for its sign-off step; runs/signoff.csv is that
-record. The own checks passed ("10 passed, 0 failed"), and the hand-off
-views, the layout picture, the target table below and the integration notes
-are R37's.
+Release 1.1 is run R38, one `make signoff NUM_CORES=14` from an empty
+build folder in a clean clone of commit 527c724, at that commit from start
+to end. Its databases and figures are run R37's: runs/signoff.csv is R37's
+record (`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from an empty
+build folder at commit a222f5d), and R38's sign-off passed its `record`
+item against it. Release 1.1 was first named at commit ca4511f with run
+R37, whose checkout was brought from a222f5d to ca4511f (the pending list
+alone) after its ECO and before its sign-off step, so no run had started
+and ended at ca4511f; R38 replaces that naming. The own checks passed
+("10 passed, 0 failed"), and the hand-off views and the planted BIST faults
+were rebuilt from R38's final database; the layout picture is R37's, of the
+same database.
 
 ## Targets and results
 
-Each target against run R37 (release 1.1), from its sign-off run and its
-own checks ("10 passed, 0 failed", the sign-off step counting its OPEN
+Each target against runs R37 and R38 (release 1.1, the same databases and
+figures), from their sign-off runs and their own checks ("10 passed, 0 failed", the sign-off step counting its OPEN
 verdict as passed; typical corner with sign-off's extracted SPEF for power).
 R36's and R34's figures are in runs/runs.rst, sections 2.36 and 2.37,
 R31's in section 2.33, release 1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R37 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R37 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R37 | met |
-| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R37 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R37 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R37 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R37 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R37 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R37 | met |
-| Setup, every mode, slow corner | at least 0 | +0.286 ns | sign-off `slack`, R37 | met |
-| Hold, every mode and corner | at least 0 | +0.041 ns (shift and func, fast corner) | sign-off `slack`, R37 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R37 | met |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.223 ns; 0.805 ns | sign-off `clocks`, R37 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 103 ps | sign-off `clocks`, R37 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R37 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R37 | met |
-| Idle cell power | at most 15% of full load | 10.3% of 45.5 mW | `make power`, R37 | met |
-| Partial cell power | at most 40% of full load | 36.4% | `make power`, R37 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R37 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R37 | met |
-| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R37 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R37 | met |
-| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R37 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads (sign-off's `top_layer` row open, `tool:`) | `make top-layer`, R37 | met by the own check |
-| Antenna | clean | no net over its ratio | sign-off `antenna`, R37 | met |
-| LVS | clean | 26 of 26 | sign-off `lvs`, R37 | met |
-| DRC | clean, no waiver | passed, with density | sign-off `drc`, R37 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R37 and R38 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R37 and R38 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R37 and R38 | met |
+| Cells | at most 60,000 | 41,101, buffers and ties aside | sign-off `size`, R37 and R38 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R37 and R38 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R37 and R38 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R37 and R38 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R37 and R38 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.5% | `check-floorplan-final`, R37 and R38 | met |
+| Setup, every mode, slow corner | at least 0 | +0.286 ns | sign-off `slack`, R37 and R38 | met |
+| Hold, every mode and corner | at least 0 | +0.041 ns (shift and func, fast corner) | sign-off `slack`, R37 and R38 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R37 and R38 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.223 ns; 0.805 ns | sign-off `clocks`, R37 and R38 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,359 pins over, worst 103 ps | sign-off `clocks`, R37 and R38 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.42% at 34.6 mW | sign-off `ir`, R37 and R38 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 0.80%, VSS 0.64% at 63.8 mW | `make ir-drop`, R37 and R38 | met |
+| Idle cell power | at most 15% of full load | 10.3% of 45.5 mW | `make power`, R37 and R38 | met |
+| Partial cell power | at most 40% of full load | 36.4% | `make power`, R37 and R38 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R37 and R38 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,060 of 9,349 flops) | `make check-gating-final`, R37 and R38 | met |
+| Scan shift | every chain its length | 9,349 flops in 8 chains of 295 to 1,459 | `make scan-chains`, R37 and R38 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R37 and R38 | met |
+| Memory BIST on the final netlist | every macro passes, a fault fails | 14 of 14; planted faults in `g_coef[2]` and `g_ebuf[5]` fail their macro alone (BIST_RESULT 0x0400, 0x0020) | `make bist-netlist`, R37 and R38 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | no signal shape above Metal5 outside pads (sign-off's `top_layer` row open, `tool:`) | `make top-layer`, R37 and R38 | met by the own check |
+| Antenna | clean | no net over its ratio | sign-off `antenna`, R37 and R38 | met |
+| LVS | clean | 26 of 26 | sign-off `lvs`, R37 and R38 | met |
+| DRC | clean, no waiver | passed, with density | sign-off `drc`, R37 and R38 | met |
 
 ## What is closed and what is open
 
-Closed on run R37's sign-off run (release 1.1, from an empty build
-folder): setup and hold in every mode and corner, every electrical item
+Closed on run R38's sign-off run (release 1.1, from an empty build folder
+at one commit), as on R37's before it on the same databases: setup and hold in every mode and corner, every electrical item
 (slew, capacitance and fanout), antenna, DRC with the density windows, LVS,
 every clock item, the RTL match and equivalence, the constrained, crossings
 and exceptions items, IR drop and power; and the ten own-check steps on its
@@ -222,13 +232,14 @@ final database. The routed ECO is a stage of `make final`.
 Open, in `signoff/pending` with its figure and cause:
 
 - `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row), tried again in R34's, R36's and R37's runs with signoff
-  1.6d, for which `make top-layer` stands in. While it stands, the verdict
+  `tool:` row), tried again in R34's, R36's, R37's and R38's runs and on
+  R37's database alone with signoff 1.6d, for which `make top-layer`
+  stands in. While it stands, the verdict
   is SIGNOFF OPEN and the design is not signed off.
 
-The hand-off views were rebuilt from R37's final database, one corner a
+The hand-off views were rebuilt from R38's final database, one corner a
 session, and read back, within 0.0371 ns of flat timing at the slow,
-typical and fast corners (runs/runs.rst, section 2.38).
+typical and fast corners (runs/runs.rst, section 2.39), as from R37's.
 
 Weaknesses found in this session's runs, beside the open rows:
 
@@ -258,7 +269,7 @@ Weaknesses found in this session's runs, beside the open rows:
   fixed; `hold_delay_cells` stands in for it there (R37), and its
   threshold of 0.01 ns is the only margin against the few ps by which the
   ECO's extraction and sign-off's read hold apart;
-- R37's worst hold is +0.041 ns at the fast corner: the ECO's last hold
+- R37's and R38's worst hold is +0.041 ns at the fast corner: the ECO's last hold
   repair reached its 0.05 ns margin on the estimate, and the route after
   it took 9 ps back (its own extraction read +0.041 ns too);
 - trial S1b's own timing script read the tree stage with ideal clocks
