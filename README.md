@@ -144,10 +144,18 @@ and R36 are above.
 
 CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
 `NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes
-and of commit 37cda76 in 20, and at release 1.1 from a clean clone of
-commit e84fb01 in 20 (10:40 to 10:59): bench, coverage, mutants (86.7% and
-75.0%), the floorplan check, gating and the early sign-off run ("4 passed,
-0 failed").
+and of commit 37cda76 in 20, and from a clean clone of commit e84fb01 in 20
+(10:40 to 10:59 on 26 December). Run the same way at commit 9e06c4c, after
+release 1.1, it failed 2 of 4 steps: under `env -i` bash sets PATH without
+exporting it, so signoff could not start yosys or openroad and built the
+bench with the Verilator that /bin and /usr/bin hold (5.032), which
+rejects the bench
+(`tb/asrc_tb.sv`, line 250). The runs above passed, and what PATH their
+commands handed `.ci/run` was not recorded. Commit 878184e exports a PATH
+when the environment has none, and `.ci/run` under `env -i` with
+`NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
+bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
+the early sign-off run ("4 passed, 0 failed").
 
 ## Releases
 
@@ -296,7 +304,8 @@ the flow through placement with the floorplan and scan checks, and
 failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
 clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
 and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
-at commit 6eac6af, 20 minutes the same way at commit e84fb01.
+at commit 6eac6af, 20 minutes the same way at commit e84fb01, and 19 at
+commit 878184e, which exports a PATH where the environment has none.
 
 Other targets:
 
