@@ -149,9 +149,8 @@ and of commit 37cda76 in 20, and from a clean clone of commit e84fb01 in 20
 release 1.1, it failed 2 of 4 steps: under `env -i` bash sets PATH without
 exporting it, so signoff could not start yosys or openroad and built the
 bench with the Verilator that /bin and /usr/bin hold (5.032), which
-rejects the bench
-(`tb/asrc_tb.sv`, line 250). The runs above passed, and what PATH their
-commands handed `.ci/run` was not recorded. Commit 878184e exports a PATH
+rejects the bench (`tb/asrc_tb.sv`, line 250). The runs above passed, and
+what PATH their commands handed `.ci/run` was not recorded. Commit 878184e exports a PATH
 when the environment has none, and `.ci/run` under `env -i` with
 `NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
 bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
