@@ -150,8 +150,8 @@ release 1.1, it failed 2 of 4 steps: under `env -i` bash sets PATH without
 exporting it, so signoff could not start yosys or openroad and built the
 bench with the Verilator that /bin and /usr/bin hold (5.032), which
 rejects the bench (`tb/asrc_tb.sv`, line 250). The runs above passed, and
-what PATH their commands handed `.ci/run` was not recorded. Commit 878184e exports a PATH
-when the environment has none, and `.ci/run` under `env -i` with
+what PATH their commands handed `.ci/run` was not recorded. Commit 878184e
+exports a PATH when the environment has none, and `.ci/run` under `env -i` with
 `NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
 bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
 the early sign-off run ("4 passed, 0 failed").
@@ -192,10 +192,11 @@ same database.
 ## Targets and results
 
 Each target against runs R37 and R38 (release 1.1, the same databases and
-figures), from their sign-off runs and their own checks ("10 passed, 0 failed", the sign-off step counting its OPEN
-verdict as passed; typical corner with sign-off's extracted SPEF for power).
-R36's and R34's figures are in runs/runs.rst, sections 2.36 and 2.37,
-R31's in section 2.33, release 1.0's (run R15) in section 2.18.
+figures), from their sign-off runs and their own checks ("10 passed, 0
+failed", the sign-off step counting its OPEN verdict as passed; typical
+corner with sign-off's extracted SPEF for power). R36's and R34's figures
+are in runs/runs.rst, sections 2.36 and 2.37, R31's in section 2.33, release
+1.0's (run R15) in section 2.18.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -229,12 +230,13 @@ R31's in section 2.33, release 1.0's (run R15) in section 2.18.
 
 ## What is closed and what is open
 
-Closed on run R38's sign-off run (release 1.1, from an empty build folder
-at one commit), as on R37's before it on the same databases: setup and hold in every mode and corner, every electrical item
-(slew, capacitance and fanout), antenna, DRC with the density windows, LVS,
-every clock item, the RTL match and equivalence, the constrained, crossings
-and exceptions items, IR drop and power; and the ten own-check steps on its
-final database. The routed ECO is a stage of `make final`.
+Closed on run R38's sign-off run (release 1.1, from an empty build folder at
+one commit), as on R37's before it on the same databases: setup and hold in
+every mode and corner, every electrical item (slew, capacitance and fanout),
+antenna, DRC with the density windows, LVS, every clock item, the RTL match
+and equivalence, the constrained, crossings and exceptions items, IR drop
+and power; and the ten own-check steps on its final database. The routed ECO
+is a stage of `make final`.
 
 Open, in `signoff/pending` with its figure and cause:
 
@@ -276,9 +278,9 @@ Weaknesses found in this session's runs, beside the open rows:
   fixed; `hold_delay_cells` stands in for it there (R37), and its
   threshold of 0.01 ns is the only margin against the few ps by which the
   ECO's extraction and sign-off's read hold apart;
-- R37's and R38's worst hold is +0.041 ns at the fast corner: the ECO's last hold
-  repair reached its 0.05 ns margin on the estimate, and the route after
-  it took 9 ps back (its own extraction read +0.041 ns too);
+- R37's and R38's worst hold is +0.041 ns at the fast corner: the ECO's
+  last hold repair reached its 0.05 ns margin on the estimate, and the
+  route after it took 9 ps back (its own extraction read +0.041 ns too);
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
   (runs/runs.rst, section 2.32).
