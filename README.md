@@ -13,7 +13,8 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 
 The picture was drawn by `make layout-image` from run R37's final database
 (`6_final.odb` of the variant `base`), which run R38 (release 1.1) rebuilt
-with the same MD5 sum. Standard cells are
+with the same MD5 sum; drawn again from R38's database, it came out byte for
+byte the same (runs/runs.rst, section 2.40). Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
@@ -48,8 +49,8 @@ the same command from an empty build folder at commit 24a55e6
   Metal5, and `[routing]` has no setting to exempt a bond pad; the own
   check `make top-layer` stands in for it (no signal shape above Metal5
   outside the pads) and passed. It was tried again with signoff 1.6d in
-  R37's and R38's runs and on R37's database alone (`signoff run --only
-  routing`), and still counts the 40 port pins;
+  R37's and R38's runs and on R37's and R38's final databases alone
+  (`signoff run --only routing`), and still counts the 40 port pins;
 - every other item passed: `slack` (60 of 60: setup +0.286 ns, hold
   +0.041 ns, every mode and corner), `electrical` (no pin over its slew,
   capacitance or fanout limit in any mode or corner), `antenna`, `drc`
@@ -242,7 +243,7 @@ Open, in `signoff/pending` with its figure and cause:
 
 - `top_layer`, the command's count of the ports on their bond pads (a
   `tool:` row), tried again in R34's, R36's, R37's and R38's runs and on
-  R37's database alone with signoff 1.6d, for which `make top-layer`
+  R37's and R38's databases alone with signoff 1.6d, for which `make top-layer`
   stands in. While it stands, the verdict
   is SIGNOFF OPEN and the design is not signed off.
 
@@ -250,7 +251,7 @@ The hand-off views were rebuilt from R38's final database, one corner a
 session, and read back, within 0.0371 ns of flat timing at the slow,
 typical and fast corners (runs/runs.rst, section 2.39), as from R37's.
 
-Weaknesses found in this session's runs, beside the open rows:
+Weaknesses found in the runs and probes, beside the open rows:
 
 - the floorplan's utilization is 54.5%, 0.04 points inside the band that
   the floorplan check holds (53% within 1.5 points), so a larger netlist in
@@ -260,10 +261,20 @@ Weaknesses found in this session's runs, beside the open rows:
   engine-to-writer paths carried the tree stage's and global route's worst
   setup in R30 (-1.42 and -0.92 ns) until the ECO's repair;
 - from its second round the ECO's log reads "wires of 0 of N nets
-  removed" (R26, R27, R31, R34, and trial E3 on a database read back from
-  disk): the nets that a round changed hold no wire when the script looks
-  for them, after the incremental global route; why was not found, and the
-  router reroutes them all the same;
+  removed" (R26, R27, R31, R34, R37 and R38, and trial E3): `global_route
+  -end_incremental` itself removes the detailed wires of every net that it
+  reroutes, before the script looks for them. The probe `runs/probes/incremental_wires.tcl`
+  on R38's final database found 20 of 20 nets on five resized and five
+  moved buffers without wires after it, and every other net still wired
+  (runs/runs.rst, section 2.40). The router reroutes those nets from their
+  new guides; the log line misleads and the script's own removal matters
+  only in the first round, which removes every signal wire. Neither was
+  changed, since any edit to the ECO script reruns the stage;
+- the flow scripts' message numbers repeat: FLW 952 in
+  `clock_balance.tcl` and `eco_repair.tcl`, FLW 957 twice in
+  `eco_repair.tcl`, FLW 970 to 974 in `tie_cells.tcl`,
+  `pkt_clock_delay.tcl` and `channel_report.tcl`, so a log search by
+  number must match the text as well;
 - OpenROAD counts an antenna diode as fanout, which sign-off does not, so
   the ECO's electrical repair splits nets of up to eight real loads once
   diodes sit on them (run R32's `fanout11046`, ten loads of which two were
@@ -349,4 +360,4 @@ and checks itself with `python3 model/test_model.py`.
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and hook scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | table of runs, run records, layout picture |
+| `runs/` | table of runs, run records, probes, layout picture |
