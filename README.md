@@ -270,6 +270,14 @@ Weaknesses found in the runs and probes, beside the open rows:
   new guides; the log line misleads and the script's own removal matters
   only in the first round, which removes every signal wire. Neither was
   changed, since any edit to the ECO script reruns the stage;
+- the ECO's gate diode passes took 3,648 s of R38's 6,083 s ECO, in
+  eleven rounds of one diode for each pin over its ratio and a detailed
+  route each; seven rounds placed three diodes or fewer and took 1,897 s.
+  In the one report kept from them, a diode on `w_addr[8]` lifted that
+  net's limit from Metal4 up, while the Metal3 segment at `_120644_/A0`
+  stayed at 245.6 against 200 (runs/runs.rst, section 2.40). A diode count
+  taken from the report's ratios, or a layer jumper, might end a pass in
+  fewer rounds; neither was tried;
 - the flow scripts' message numbers repeat: FLW 952 in
   `clock_balance.tcl` and `eco_repair.tcl`, FLW 957 twice in
   `eco_repair.tcl`, FLW 970 to 974 in `tie_cells.tcl`,
