@@ -240,10 +240,10 @@ layout-image:
 # ============================================================================
 # Checks through global placement
 # ============================================================================
-.PHONY: ci ci-function ci-gating ci-early ci-place check-floorplan signoff-early
+.PHONY: ci ci-function ci-gating ci-early ci-place check-floorplan signoff-early check-docs
 
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS = ci-function ci-place ci-gating ci-early
+CI_STEPS = ci-function ci-place ci-gating ci-early check-docs
 
 ci:
 	@passed=0; failed=0; \
@@ -257,6 +257,10 @@ ci:
 ci-function:
 	signoff run signoff/norma_asrc.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/ci_function -j $(NUM_CORES)
+
+# Every reStructuredText document parses with docutils without a message
+check-docs:
+	python3 flow/scripts/check_docs.py doc runs
 
 # Share of flops behind clock gates, on the synthesized netlist
 ci-gating:

@@ -701,18 +701,18 @@ that asked for it.
 
 .. table:: RTL changes after the freeze
 
-   ======== ============================================ ================================================== ========
-   Commit   Change                                       Asked for by                                       Units
-   ======== ============================================ ================================================== ========
-   64a66a5  Constant product bits of the lanes wired     sign-off RTL match of run R14: no partner for the  mac_lane
+   ======== ============================================ =================================================== ==========
+   Commit   Change                                       Asked for by                                        Units
+   ======== ============================================ =================================================== ==========
+   64a66a5  Constant product bits of the lanes wired     sign-off RTL match of run R14: no partner for the   mac_lane
             instead of registered                        registers that synthesis had removed
-   74aa7fe  Elastic-buffer write port registered at      sign-off slack and electrical reports of runs R23  pp_engine
+   74aa7fe  Elastic-buffer write port registered at      sign-off slack and electrical reports of runs R23   pp_engine
             each comb, the write a cycle after its       (26 of 27 setup misses into the buffer macros) and
             acknowledge (section 6.4)                    R24 (8 of 11 behind wr_mask[2], 388 fF)
-   a8cd621  The comb copies clocked through a gate of    the design review's read of the write-port stage   pp_engine
+   a8cd621  The comb copies clocked through a gate of    the design review's read of the write-port stage    pp_engine
             their own, as packed vectors                 (W2), and the mutant prover on the two-clock
                                                          memory that the unpacked copies had become
-   3ffad19  Reset on the comb copies and on the          the floorplan check of CI at 6b27645: 54.51%       pp_engine,
-            writer's request fields, which then need no  against 53% within 1.5 points, the 102 flops      eb_writer
+   3ffad19  Reset on the comb copies and on the          the floorplan check of CI at 6b27645: 54.51%        pp_engine,
+            writer's request fields, which then need no  against 53% within 1.5 points, the 102 flops        eb_writer
             tie cell                                     without reset having taken a tie cell each
-   ======== ============================================ ================================================== ========
+   ======== ============================================ =================================================== ==========

@@ -320,8 +320,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
-`signoff --early` on the placed database, and prints the count of passed and
-failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
+`signoff --early` on the placed database, and `make check-docs` (every
+reStructuredText document under `doc/` and `runs/` parses with docutils
+without a warning), and prints the count of passed and failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
 clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
 and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
 at commit 6eac6af, 20 minutes the same way at commit e84fb01, and 19 at
@@ -346,6 +347,7 @@ Other targets:
 | `make channel-report ODB=... CHANNEL_SPEF=...` | tracks, nets and cells of each macro channel, and the need of pre-route macro-pin diodes |
 | `make path-report ODB=... SIGNOFF_DIR=...` | one setup path stage by stage, clock pins over the slew limit with their nets, and insertion delay by unit and macro, on sign-off's SPEF one corner a session |
 | `make layout-image ODB=...` | a PNG of a placed or routed database |
+| `make check-docs` | docutils on every `.rst` under `doc/` and `runs/`, failing on any warning |
 
 The flow targets redo a stage only when the content of its inputs changed
 (RTL, constraints, its scripts, its section of `flow/config.mk`, tool
