@@ -155,7 +155,13 @@ what PATH their commands handed `.ci/run` was not recorded. Commit 878184e
 exports a PATH when the environment has none, and `.ci/run` under `env -i` with
 `NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
 bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
-the early sign-off run ("4 passed, 0 failed").
+the early sign-off run ("4 passed, 0 failed"). Commit c76bf40 added the document
+check as a fifth step, with `python3-docutils` among the packages that
+`.ci/run` installs; run the same way from a clean clone of c76bf40, with
+that package first removed from the machine, `.ci/run` installed it and
+passed in 18
+minutes (18:00 to 18:19 on 26 December, "5 passed, 0 failed", mutants
+86.7% and 75.0%).
 
 ## Releases
 
@@ -325,8 +331,9 @@ reStructuredText document under `doc/` and `runs/` parses with docutils
 without a warning), and prints the count of passed and failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
 clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
 and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
-at commit 6eac6af, 20 minutes the same way at commit e84fb01, and 19 at
-commit 878184e, which exports a PATH where the environment has none.
+at commit 6eac6af, 20 minutes the same way at commit e84fb01, 19 at
+commit 878184e, which exports a PATH where the environment has none, and 18
+at commit c76bf40 with the document check.
 
 Other targets:
 
