@@ -279,11 +279,10 @@ Weaknesses found in the runs and probes, beside the open rows:
 - the ECO's gate diode passes took 3,648 s of R38's 6,083 s ECO, in
   eleven rounds of one diode for each pin over its ratio and a detailed
   route each; seven rounds placed three diodes or fewer and took 1,897 s.
-  In the one report kept from them, a diode on `w_addr[8]` lifted that
-  net's limit from Metal4 up, while the Metal3 segment at `_120644_/A0`
-  stayed at 245.6 against 200 (runs/runs.rst, section 2.40). A diode count
-  taken from the report's ratios, or a layer jumper, might end a pass in
-  fewer rounds; neither was tried;
+  A trace of R38's ECO (the same database, runs/runs.rst, section 2.41)
+  found every one of those seven rounds holding one pin, `_120644_/A0` on
+  `w_addr[8]`, which got nine diodes 20.6 to 32.6 um away, each joined
+  from Metal4 up while its Metal3 segment stayed at 246 against 200;
 - the flow scripts' message numbers repeat: FLW 952 in
   `clock_balance.tcl` and `eco_repair.tcl`, FLW 957 twice in
   `eco_repair.tcl`, FLW 970 to 974 in `tie_cells.tcl`,
