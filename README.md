@@ -282,7 +282,11 @@ Weaknesses found in the runs and probes, beside the open rows:
   A trace of R38's ECO (the same database, runs/runs.rst, section 2.41)
   found every one of those seven rounds holding one pin, `_120644_/A0` on
   `w_addr[8]`, which got nine diodes 20.6 to 32.6 um away, each joined
-  from Metal4 up while its Metal3 segment stayed at 246 against 200;
+  from Metal4 up while its Metal3 segment stayed at 246 against 200.
+  Freeing the locked cells within 10 um of such a pin placed every diode
+  where it had stood (section 2.42), since the detailed placer does not
+  move legal cells to make room; a site made for the diode by the script,
+  or another repair, was not tried;
 - the flow scripts' message numbers repeat: FLW 952 in
   `clock_balance.tcl` and `eco_repair.tcl`, FLW 957 twice in
   `eco_repair.tcl`, FLW 970 to 974 in `tie_cells.tcl`,
