@@ -269,9 +269,10 @@ Weaknesses found in the runs and probes, beside the open rows:
 - from its second round the ECO's log reads "wires of 0 of N nets
   removed" (R26, R27, R31, R34, R37 and R38, and trial E3): `global_route
   -end_incremental` itself removes the detailed wires of every net that it
-  reroutes, before the script looks for them. The probe `runs/probes/incremental_wires.tcl`
-  on R38's final database found 20 of 20 nets on five resized and five
-  moved buffers without wires after it, and every other net still wired
+  reroutes, before the script looks for them. The probe
+  `runs/probes/incremental_wires.tcl` on R38's final database found 20 of
+  20 nets on five resized and five moved buffers without wires after it,
+  and every other net still wired
   (runs/runs.rst, section 2.40). The router reroutes those nets from their
   new guides; the log line misleads and the script's own removal matters
   only in the first round, which removes every signal wire. Neither was
