@@ -155,13 +155,12 @@ what PATH their commands handed `.ci/run` was not recorded. Commit 878184e
 exports a PATH when the environment has none, and `.ci/run` under `env -i` with
 `NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
 bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
-the early sign-off run ("4 passed, 0 failed"). Commit c76bf40 added the document
-check as a fifth step, with `python3-docutils` among the packages that
-`.ci/run` installs; run the same way from a clean clone of c76bf40, with
-that package first removed from the machine, `.ci/run` installed it and
-passed in 18
-minutes (18:00 to 18:19 on 26 December, "5 passed, 0 failed", mutants
-86.7% and 75.0%).
+the early sign-off run ("4 passed, 0 failed"). Commit c76bf40 added the
+document check as a fifth step, with `python3-docutils` among the packages
+that `.ci/run` installs; run the same way from a clean clone of c76bf40,
+with that package first removed from the machine, `.ci/run` installed it
+and passed in 18 minutes (18:00 to 18:19 on 26 December, "5 passed, 0
+failed", mutants 86.7% and 75.0%).
 
 ## Releases
 
@@ -272,20 +271,21 @@ Weaknesses found in the runs and probes, beside the open rows:
   reroutes, before the script looks for them. The probe
   `runs/probes/incremental_wires.tcl` on R38's final database found 20 of
   20 nets on five resized and five moved buffers without wires after it,
-  and every other net still wired
-  (runs/runs.rst, section 2.40). The router reroutes those nets from their
-  new guides; the log line misleads and the script's own removal matters
-  only in the first round, which removes every signal wire. Neither was
-  changed, since any edit to the ECO script reruns the stage;
+  and every other net still wired (runs/runs.rst, section 2.40). The
+  router reroutes those nets from their new guides; the log line misleads
+  and the script's own removal matters only in the first round, which
+  removes every signal wire. Neither was changed, since any edit to the ECO
+  script reruns the stage;
 - the ECO's gate diode passes took 3,648 s of R38's 6,083 s ECO, in
   eleven rounds of one diode for each pin over its ratio and a detailed
   route each; seven rounds placed three diodes or fewer and took 1,897 s.
-  A trace of R38's ECO (the same database, runs/runs.rst, section 2.41)
+  A trace of R38's ECO (run R39, the same database, runs/runs.rst,
+  section 2.41)
   found every one of those seven rounds holding one pin, `_120644_/A0` on
   `w_addr[8]`, which got nine diodes 20.6 to 32.6 um away, each joined
   from Metal4 up while its Metal3 segment stayed at 246 against 200.
   Freeing the locked cells within 10 um of such a pin placed every diode
-  where it had stood (section 2.42), since the detailed placer does not
+  where it had stood (run R40, section 2.42), since the detailed placer does not
   move legal cells to make room; a site made for the diode by the script,
   or another repair, was not tried;
 - the flow scripts' message numbers repeat: FLW 952 in
@@ -332,7 +332,8 @@ It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and `make check-docs` (every
 reStructuredText document under `doc/` and `runs/` parses with docutils
-without a warning), and prints the count of passed and failed steps. It took 12.5 minutes with the default `NUM_CORES=8` from a clean
+without a warning), and prints the count of passed and failed steps. It
+took 12.5 minutes with the default `NUM_CORES=8` from a clean
 clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
 and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
 at commit 6eac6af, 20 minutes the same way at commit e84fb01, 19 at
