@@ -14,6 +14,7 @@ import sys
 
 try:
     import docutils.core
+    import docutils.nodes
     import docutils.utils
 except ImportError:
     print("check_docs: FAIL: docutils is not installed")
@@ -22,23 +23,17 @@ except ImportError:
 
 def messages(path):
     """Messages of level warning or above from parsing one file."""
-    found = []
-
-    def observe(message):
-        if message["level"] >= docutils.utils.Reporter.WARNING_LEVEL:
-            found.append(message.astext().splitlines()[0])
-
-    text = path.read_text(encoding="utf-8")
-    settings = {"report_level": docutils.utils.Reporter.SEVERE_LEVEL + 1,
-                "halt_level": docutils.utils.Reporter.SEVERE_LEVEL + 1,
+    # Nothing is printed or halts the parse: every message stays in the
+    # document tree as a system_message node, and is read from there
+    quiet = docutils.utils.Reporter.SEVERE_LEVEL + 1
+    settings = {"report_level": quiet, "halt_level": quiet,
                 "warning_stream": False, "file_insertion_enabled": True}
     document = docutils.core.publish_doctree(
-        text, source_path=str(path), settings_overrides=settings)
-    # The reporter of the parse has already run; walk its system messages
-    for node in document.traverse():
-        if node.tagname == "system_message":
-            observe(node)
-    return found
+        path.read_text(encoding="utf-8"), source_path=str(path),
+        settings_overrides=settings)
+    return [node.astext().splitlines()[0]
+            for node in document.findall(docutils.nodes.system_message)
+            if node["level"] >= docutils.utils.Reporter.WARNING_LEVEL]
 
 
 def main(arguments):

@@ -90,12 +90,13 @@ proc counts {label} {
 counts "before the edits:"
 global_route -start_incremental
 set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
+set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
 foreach inst $swapped {
     $inst swapMaster $buf4
 }
 foreach inst $moved {
     set location [$inst getLocation]
-    $inst setLocation [expr {[lindex $location 0] + 480}] [lindex $location 1]
+    $inst setLocation [expr {[lindex $location 0] + $site}] [lindex $location 1]
 }
 counts "after the edits:"
 global_route -end_incremental
