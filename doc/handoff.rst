@@ -24,7 +24,7 @@ kept in the repository. The views are listed below.
                                                 copied
    Abstract  ``lef/norma_asrc.lef``             OpenROAD ``write_abstract_lef``  OpenROAD, against the database
    Timing    ``lib/norma_asrc_CORNER.lib``      OpenROAD ``write_timing_model``, OpenROAD; OpenSTA for the port
-                                                one session a corner             timing comparison
+                                                one process a corner             timing comparison
    Netlist   ``verilog/norma_asrc.v``           OpenROAD ``write_verilog``       OpenSTA, with each SPEF
    Netlist   ``verilog/norma_asrc_pg.v``        the same, with supply pins       OpenSTA
    Parasitic ``spef/norma_asrc_CORNER.spef``    sign-off's extraction, copied    OpenSTA
@@ -85,7 +85,7 @@ direction.
 
 Each Liberty file models the whole chip in the functional mode, with
 ``test_mode`` and ``scan_en`` held low, at one corner. Each is written in an
-OpenROAD session of its own from the final database and that corner's SPEF,
+OpenROAD process of its own from the final database and that corner's SPEF,
 because with several corners loaded the fast model took the slow corner's
 clock-to-output. The libraries read at each corner are the ones that
 sign-off reads, given in the table below.
@@ -106,7 +106,7 @@ port's driver into every arc of that clock, while the tool that reads the
 model adds its own drivers. Each input is instead given the transition that
 the board's driver of the mode SDC (a 16 mA output pad) produces at its pin
 in flat timing, because the arcs are scalars and an input pad's delay grows
-with a slow edge. On run R14 these edges are 0.52 ns rising and 0.71 ns
+with a slow edge. On run R38 these edges are 0.52 ns rising and 0.71 ns
 falling at the slow corner. The transitions are given in the pad library's
 10 to 90% thresholds, which the models also declare.
 
@@ -153,10 +153,10 @@ Note the following limits of the models:
   They are no functional path, and the clocks are asynchronous to each other.
 - Each clock-to-output arc has one value for each output edge, the latest.
   The earliest clock-to-output is therefore up to 37 ps later than in flat
-  timing, which is optimistic for a hold check at the receiver.
+  timing (``pkt_ready`` at the slow corner on R38), which is optimistic for a hold check at the receiver.
 - The supply ports are ordinary input pins in the models, without
   ``pg_pin`` groups. The models hold no power data.
-- The models' area, 6,040,106 um2 on R14, is the sum that
+- The models' area, 6,040,517 um2 on R38, is the sum that
   ``write_timing_model`` forms from the cells, not the die's
   9,725,042 um2. The abstract gives the outline.
 - Only the functional mode is modelled. BIST and scan shift are timed on
@@ -221,5 +221,5 @@ release 1.1 come from run R38 (``make views VIEWS_THREADS=2`` at commit
 527c724 after its sign-off), as they came from R37 (at commit ca4511f) on
 the same database: 0.0371 ns, the GDS top cell with seal ring,
 fill and 72 bond pads, the abstract with 44 pins on 72 of 72 bond pads, and
-the netlist of 62,051 instances linked. Each timing
-model is written in a session that loads its own corner alone.
+the netlist of 62,051 instances linked. Each timing model is written by an
+OpenROAD process that loads its own corner alone.

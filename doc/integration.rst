@@ -20,10 +20,9 @@ Function, ports and registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
 
-The design is not signed off. Section 10 lists what is open. Figures that
-name run R14 come from that run, which was built from commit d2ef8f7 for
-synthesis to placement and from commit f8c0c1a for the clock tree on, or
-from its sign-off run at commit 7fb6f18.
+The design is not signed off. Section 10 lists what is open. The figures
+are those of run R38, which is release 1.1, one ``make signoff`` from an
+empty build folder at commit 527c724.
 
 2 Pads and supplies
 ===================
@@ -56,14 +55,15 @@ one core VDD and one core VSS pad. The pads of each side are listed below.
    ====== ======== ====== ================================================= ===================================
 
 The centre of every pad cell is listed in the pinout (Norma-ASRC pinout,
-section 4). That list was compared pad by pad with the floorplan of run R14
-and matches it.
+section 4). The script that writes it (``make pinout``) gave the same
+file, byte for byte, from the floorplan and from the final database of run
+R38.
 
 2.2 Pad cells
 -------------
 
 Each pad cell is 80 um wide and 180 um deep, with a 70 um bond pad
-(``bondpad_70x70`` in run R14) outside it. The ring closes with four
+(``bondpad_70x70``) outside it. The ring closes with four
 ``sg13g2_Corner`` cells. The pad cells in use are listed below.
 
 .. table:: Pad cells
@@ -100,7 +100,9 @@ Liberty views give the voltages.
 The core ring and the grid straps are on TopMetal1 and TopMetal2. The
 specification's static drop limit, 1.6% of 1.20 V at full load (19.2 mV on
 each rail), is spent on the die from the supply pads inward, so any package
-and board drop adds to it. The sign-off IR check of run R14 passed. The
+and board drop adds to it. On run R38 the sign-off IR check read 0.42% at
+its workload (34.6 mW), and the own check at 1.25 times full load (63.8 mW)
+read 0.80% on VDD and 0.64% on VSS. The
 specification gives no order or ramp for the two supplies.
 
 3 Clocks and board timing
@@ -325,7 +327,9 @@ The bits of BIST_RESULT are assigned to the macros as listed below.
    13    output buffer
    ===== ======================================
 
-The BIST run on the final netlist of run R14 passed on all 14 macros.
+The BIST run on the final netlist of run R38 passed on all 14 macros, and
+a fault planted in coefficient bank 2 or elastic buffer 5 failed that macro
+alone (BIST_RESULT 0x0400 and 0x0020).
 
 7 Scan
 ======
@@ -362,27 +366,30 @@ cycle.
 
 The chains are stitched by location after global placement, and their
 order therefore belongs to one layout. The flow writes the order of every chain to
-``scan_chains.json`` in its results folder. The chains of run R14 are listed
+``scan_chains.json`` in its results folder. The chains of run R38 are listed
 below.
 
-.. table:: Scan chains, run R14
+.. table:: Scan chains, run R38
 
    ===== ============ ===================== ================= ===== ======= =============================================
    Chain Clock        Scan input (pad)      Scan output (pad) Flops Lockups Units
    ===== ============ ===================== ================= ===== ======= =============================================
-   0     ``core_clk`` ``pkt_data[0]`` (58)  ``lock[0]`` (5)   1,446 0       ``clk_recovery``
-   1     ``core_clk`` ``pkt_data[1]`` (59)  ``lock[1]`` (6)   1,446 1       ``clk_recovery``, ``pp_engine``
-   2     ``core_clk`` ``pkt_data[2]`` (60)  ``lock[2]`` (7)   1,446 0       ``pp_engine``
-   3     ``core_clk`` ``pkt_data[3]`` (61)  ``lock[3]`` (8)   1,445 1       ``pp_engine``, ``eb_writer``
-   4     ``core_clk`` ``pkt_data[4]`` (63)  ``lock[4]`` (10)  1,446 2       ``eb_writer``, ``pp_engine``, ``mbist``,
-                                                                            FIFO and output buffer wrappers
-   5     ``core_clk`` ``pkt_data[5]`` (64)  ``lock[5]`` (11)  1,446 2       ``asrc_regs``, ``spi_target``, ``media_time``
+   0     ``core_clk`` ``pkt_data[0]`` (58)  ``lock[0]`` (5)   1,459 0       ``pp_engine``
+   1     ``core_clk`` ``pkt_data[1]`` (59)  ``lock[1]`` (6)   1,458 0       ``pp_engine``
+   2     ``core_clk`` ``pkt_data[2]`` (60)  ``lock[2]`` (7)   1,459 1       ``clk_recovery``, ``pp_engine``
+   3     ``core_clk`` ``pkt_data[3]`` (61)  ``lock[3]`` (8)   1,459 1       ``clk_recovery``, ``eb_writer``
+   4     ``core_clk`` ``pkt_data[4]`` (63)  ``lock[4]`` (10)  1,458 3       ``eb_writer``, ``pp_engine``, ``mbist``,
+                                                                            FIFO and output buffer wrappers,
+                                                                            ``spi_target``
+   5     ``core_clk`` ``pkt_data[5]`` (64)  ``lock[5]`` (11)  1,459 3       ``asrc_regs``, ``spi_target``, ingress FIFO,
+                                                                            ``media_time``, ``asrc_clocking``
    6     ``pkt_clk``  ``pkt_data[6]`` (65)  ``lock[6]`` (12)  295   1       ``pkt_rx``, ingress FIFO
    7     ``tdm_bclk`` ``pkt_data[7]`` (66)  ``lock[7]`` (13)  302   1       ``tdm_tx``, output buffer
    ===== ============ ===================== ================= ===== ======= =============================================
 
-The 8 chains hold 9,272 flops. The shift check of run R14 shifted a pattern
-through every chain on the final netlist and measured exactly these lengths.
+The 8 chains hold 9,349 flops and 10 lockup latches. The shift check of
+run R38 (``make scan-chains``) shifted a pattern through every chain on the
+final netlist and measured exactly these lengths.
 The SRAM macros are in no chain and are tested by the BIST alone.
 
 The project defines timing for shift only. Capture, with ``test_mode`` high
@@ -408,11 +415,11 @@ which gives 468.72 um. Its corners are listed below in die coordinates.
 
 The upper right corner is the corner of the core. The floorplan places a
 placement blockage and a routing blockage on Metal1 to Metal5 over the whole
-square, and the floorplan check fails on any cell inside it. In the routed
-database of run R14 only the VDD and VSS straps of the core grid on
-TopMetal1 and TopMetal2 cross the keep-out. The GDS of run R14 carries dummy
-metal fill and Activ fill inside it, because the fill steps do not leave it
-out. The four pads beside it on the north side (14 to 17) and on the east
+square, and the floorplan check fails on any cell inside it. In the GDS of
+run R38 the only drawn shapes inside the keep-out, boundary layers aside,
+are the VDD and VSS straps of the core grid on TopMetal1 and TopMetal2 and
+the TopVia2 cuts between them. It also carries dummy metal fill, Activ fill
+and GatPoly fill inside it, because the fill steps do not leave it out. The four pads beside it on the north side (14 to 17) and on the east
 side (18 to 21) are supply pads.
 
 9 Hand-off views
@@ -438,12 +445,12 @@ come with them.
 
 The design is not signed off. Release 1.1 is run R38, one
 ``make signoff`` from an empty build folder at commit 527c724
-(runs/runs.rst, section 2.39), which rebuilt the databases of run R37
-(section 2.38) and passed R37's record. Its verdict is SIGNOFF OPEN on the
-one item below: setup (+0.286 ns) and hold (+0.041 ns) in every mode and
-corner, every electrical item, antenna, DRC, LVS, every clock item, IR drop
-and power pass on R38, as on R37. The file signoff/pending carries the same
-item.
+(Norma-ASRC flow runs, section 2.39), which rebuilt the databases of run
+R37 (section 2.38) and passed R37's record. Setup (+0.286 ns) and hold
+(+0.041 ns) in every mode and corner, every electrical item, antenna, DRC,
+LVS, every clock item, IR drop and power pass on R38, as on R37. Its
+verdict is SIGNOFF OPEN on the one item below, which the file
+signoff/pending carries too.
 
 .. table:: Open items, run R38
 

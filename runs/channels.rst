@@ -163,7 +163,7 @@ The diodes push three nets over the limit (EB4 A_DOUT[22] and [44], EB5
 A_DOUT[25], at 64.09 to 64.76 fF). The other 40 misses come from wire
 (up to 120.55 fF) and lie on EB7 (14), EB4 (13), EB5 (11) and EB6 (2).
 
-In the session's copy of the database (never written), the 4,874 diodes
+In the script's copy of the database (never written), the 4,874 diodes
 were disconnected and deleted, and check_antennas ran on the unchanged
 routed wires. With the diodes it found 0 violations, and without them 16
 nets with 19 pins over the ratio. Those nets carry 31 of the diodes.

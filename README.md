@@ -14,195 +14,43 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 The picture was drawn by `make layout-image` from run R37's final database
 (`6_final.odb` of the variant `base`), which run R38 (release 1.1) rebuilt
 with the same MD5 sum; drawn again from R38's database, it came out byte for
-byte the same (runs/runs.rst, section 2.40). Standard cells are
+byte the same (Norma-ASRC flow runs, section 2.40). Standard cells are
 coloured by their unit under `u_core`, and fill and antenna cells are
 hidden. Synthesis flattened the core, so a cell without a hierarchical name
 takes the unit of most of its neighbours on small signal nets. The 14 SRAM
 macros are outlined by group, the north-east keep-out is hatched, and the
 core_clk pad, its trunk and the unit clock gates are drawn in red. The tree
 builder moves the gates from their row under the pad towards their flops
-(runs/runs.rst, section 2.15).
+(section 2.15). `runs/layout_placed.png` is the same drawing of R38's placed
+database (`3_place.odb`), before the tree, with the gates still under the
+pad.
 
 ## State of the design
 
-The design is not signed off: its verdict is SIGNOFF OPEN, with the `tool:`
-row of the top layer as the one open item. Release 1.1 is run R38:
+The design is not signed off. Release 1.1 is run R38, one
 `make signoff NUM_CORES=14` in a clean clone of commit 527c724 with an
-empty build folder, from 12:59 to 16:44 on 26 December (3 h 45 min with the
-own checks), with no change to the checkout while it ran (runs/runs.rst,
-section 2.39). Its databases are those of run R37, the same command with
-`SIGNOFF_ARGS=--record` from an empty build folder at commit a222f5d, whose
-stage inputs are those of 527c724 (section 2.38): `5_2_route.odb`,
-`6_final.odb`, `6_final.v`, `6_final.def` and `6_final.sdc` have the same
-MD5 sums, `6_final.spef` differs in its date line alone, and KLayout's
-layout comparison reads `7_final.gds` the same as R37's (their bytes differ
-in the GDS time stamps). R38's sign-off compared its figures with R37's
-record in runs/signoff.csv, and the `record` item passed 17 of 17. R37's
-and R38's stages up to detailed route are byte for byte those of run R34,
-the same command from an empty build folder at commit 24a55e6
-(`5_2_route.odb` has the same MD5 sum). R38's verdict:
+empty build folder (12:59 to 16:44 on 26 December, with the own checks),
+and every figure below is R38's unless another run is named. Its verdict
+leaves one item open, the `tool:` row of the top layer:
 
     SIGNOFF OPEN norma_asrc (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
 
-- `routing`: the `tool:` row of the top layer alone. The item counts the
-  40 signal ports' pins on their bond pads (TopMetal2) as nets above
-  Metal5, and `[routing]` has no setting to exempt a bond pad; the own
-  check `make top-layer` stands in for it (no signal shape above Metal5
-  outside the pads) and passed. It was tried again with signoff 1.6d in
-  R37's and R38's runs and on R37's and R38's final databases alone
-  (`signoff run --only routing`), and still counts the 40 port pins;
-- every other item passed: `slack` (60 of 60: setup +0.286 ns, hold
-  +0.041 ns, every mode and corner), `electrical` (no pin over its slew,
-  capacitance or fanout limit in any mode or corner), `antenna`, `drc`
-  with density, `lvs` (26 of 26), every `clocks` item, `ir`, `power`,
-  the RTL match and equivalence, the bench, gate-level simulation,
-  coverage, mutants and the record.
-
-The own checks on R38's final database read "10 passed, 0 failed" (the
-sign-off step counting its OPEN verdict as passed), as on R37's, and memory
-BIST on R38's final netlist with a planted fault failed the faulty macro
-alone (`g_coef[2]`: BIST_RESULT 0x0400; `g_ebuf[5]`: 0x0020), as on R37's.
-The hand-off views were rebuilt from R38's final database and read back,
-within 0.0371 ns of flat timing at every corner (`make views`), as from
-R37's.
-
-R37 closed the last timing miss of runs R34 and R36: the scan input of
-`u_core.u_pp_engine.w_addr[7]`, fed straight from `w_addr[16]`, which
-`repair_timing -hold` named below zero and left alone (R34: -0.002891 ns,
-R36: -0.000207 ns at sign-off). R37's ECO gave it a delay cell ahead of
-hold repair in its first closing round, and sign-off read it with the rest
-at or above +0.041 ns.
-
-### Changes since R36
-
-- the ECO's delay cell step (`hold_delay_cells`) runs ahead of hold repair
-  in the closing rounds, on the routed parasitics (commit 1438907), and
-  takes endpoints below 0.01 ns, not below zero (`ECO_HOLD_CELL_BELOW`,
-  commit a222f5d), since the ECO's extraction and sign-off's read R36's
-  miss 2 ps apart.
-
-Run R36 (the flow of commit 5ae7dfc on R34's routed stages, section 2.37)
-ended SIGNOFF OPEN on that hold miss and the `tool:` row; R34 (section
-2.36) failed on minimum-area misses from the router's patches that an
-in-session extraction removed, which commit 5ae7dfc ended. The best
-database before them, run R31 (commit 332ca4a on run R30's routed stages,
-section 2.33), left one antenna net, six slew and three capacitance misses
-and the `tool:` row open. Release 1.0 is run R15.
-
-### Changes since R31
-
-- the ECO's gate diodes start at the pin that they protect: a macro's
-  location is its corner, and in run R32 a diode started 490 um from its
-  `A_DIN` pin and took the pin over its slew limit (commit 24a55e6);
-- the ECO's repair adds no `sg13g2_buf_1`, whose 300 fF limit is the lowest
-  of the buffers: on R32's final database drivers over 150 fF extracted up
-  to 2.0 times their Steiner estimate at the 90th percentile (24a55e6);
-- up to two closing rounds after the last gate diode pass repair on the
-  routed extraction alone, and each round after the first reads its buffers
-  from an extraction after the diodes (24a55e6);
-- a delay cell ahead of each hold endpoint that hold repair leaves below
-  zero (4184411; in the closing rounds ahead of hold repair since 1438907),
-  and the ECO's extractions on a copy of its database in a process of their
-  own (5ae7dfc);
-- `.ci/run` sets `PDK_ROOT` and `FLOW_HOME` to the machine's kit and flow
-  when the job's environment lacks them (6eac6af).
-
-R34's and R36's ECOs ended with no pin over its limit on their own
-extraction, against R32's one slew and three capacitance misses, and
-sign-off found none on either.
-
-### Changes since R27
-
-- synthesis maps with ABC's speed script (commit 99d89a7, trial S1): with
-  the area script the loop's two 64-bit sums were ripple chains of about 60
-  cells, 12.6 and 14.4 ns before placement, which R27 missed by 0.69 ns;
-  with the speed script they take 6.3 and 6.8 ns;
-- tie cells come from `tie_cells.tcl` at the floorplan: one for each
-  standard-cell pin as before, and one for up to four neighbouring constant
-  macro pins within 40 um (commits d5ce6ed and 3c2d969, trial S1b), which
-  takes the floorplan's utilization from 54.6% with the speed script back to
-  54.5%, within the 53% and 1.5 points that the floorplan check holds;
-- the ECO gives a pin over its slew limit far from its driver a buffer
-  beside the pin, every other miss a buffer beside its driver, and a
-  register clock pin over 0.20 ns at the slow corner a larger driver; its
-  buffers are held from resizing through setup repair, which R26's and
-  R27's ECO had meant but never did; and it repairs in three rounds with
-  gate diodes before the last and after it (commits 99d89a7 and 332ca4a,
-  trial E1).
-
-After R31, commit cf7a838 gave the ECO's buffers, from its second round
-on, to the pins that the last routed extraction read over their limits, and
-each gate diode pass up to five rounds. Run R32 took it in `make final` on
-R30's routed stages (runs/runs.rst, section 2.34), and R34 in a full run.
-
-Runs R28 (commit 99d89a7) and R29 (d5ce6ed) were stopped in detailed route,
-each when a trial justified the next change; R30 (3c2d969) ended with an
-error in its ECO's first hold repair (RSZ-3009 on a net whose one load was
-a held buffer). R33 (5b9be96, from an empty build folder) was stopped in
-its ECO once the causes of R32's misses were known, and R35 (4184411, on
-R34's routed stages) once R34's routing item showed the lost patches. R34
-and R36 are above.
-
-CI (`.ci/run` with `env -i`, so an empty environment and HOME, and
-`NUM_CORES=2`) passed from a clean clone of commit 6eac6af in 18 minutes
-and of commit 37cda76 in 20, and from a clean clone of commit e84fb01 in 20
-(10:40 to 10:59 on 26 December). Run the same way at commit 9e06c4c, after
-release 1.1, it failed 2 of 4 steps: under `env -i` bash sets PATH without
-exporting it, so signoff could not start yosys or openroad and built the
-bench with the Verilator that /bin and /usr/bin hold (5.032), which
-rejects the bench (`tb/asrc_tb.sv`, line 250). The runs above passed, and
-what PATH their commands handed `.ci/run` was not recorded. Commit 878184e
-exports a PATH when the environment has none, and `.ci/run` under `env -i` with
-`NUM_CORES=2` then passed from a clean clone in 19 minutes (17:13 to 17:32):
-bench, coverage, mutants (86.7% and 75.0%), the floorplan check, gating and
-the early sign-off run ("4 passed, 0 failed"). Commit c76bf40 added the
-document check as a fifth step, with `python3-docutils` among the packages
-that `.ci/run` installs; run the same way from a clean clone of c76bf40,
-with that package first removed from the machine, `.ci/run` installed it
-and passed in 18 minutes (18:00 to 18:19 on 26 December, "5 passed, 0
-failed", mutants 86.7% and 75.0%).
-
-## Releases
-
-Releases are named by their commit; the repository carries no tags. Each
-row names the run whose database the release holds and the verdict of its
-sign-off run. Neither release is signed off: only SIGNOFF PASS is.
-
-| Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
-|---|---|---|---|---|
-| 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
-| 1.1 | 527c724 | R38 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
-
-Release 1.0's figures come from run R15 and one
-`make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
-flow inputs are those of commit 8133fa4. `drc` failed only on its pending
-row, under which nothing failed any more, and the row was then removed. The
-project's own checks passed nine of nine ("9 passed, 1 failed", the failure
-being the verdict). A clean `make signoff` at commit ccd34bc rebuilt R15
-exactly (setup -1.822 ns, cell area 1,314,919 um2); the flow changes of
-commit 63a741e end that.
-
-Release 1.1 is run R38, one `make signoff NUM_CORES=14` from an empty
-build folder in a clean clone of commit 527c724, at that commit from start
-to end. Its databases and figures are run R37's: runs/signoff.csv is R37's
-record (`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from an empty
-build folder at commit a222f5d), and R38's sign-off passed its `record`
-item against it. Release 1.1 was first named at commit ca4511f with run
-R37, whose checkout was brought from a222f5d to ca4511f (the pending list
-alone) after its ECO and before its sign-off step, so no run had started
-and ended at ca4511f; R38 replaces that naming. The own checks passed
-("10 passed, 0 failed"), and the hand-off views and the planted BIST faults
-were rebuilt from R38's final database; the layout picture is R37's, of the
-same database.
+R38 rebuilt the databases of run R37 (the same command with
+`SIGNOFF_ARGS=--record` at commit a222f5d, whose stage inputs are those of
+527c724) with the same MD5 sums, and its `record` item passed 17 of 17
+against R37's record in `runs/signoff.csv` (Norma-ASRC flow runs, sections
+2.38 and 2.39). The own checks on its final database read "10 passed, 0
+failed", the sign-off step counting its OPEN verdict as passed. The
+hand-off views were rebuilt from it, one corner a process, and read back
+within 0.0371 ns of flat timing at the slow, typical and fast corners.
 
 ## Targets and results
 
-Each target against runs R37 and R38 (release 1.1, the same databases and
-figures), from their sign-off runs and their own checks ("10 passed, 0
-failed", the sign-off step counting its OPEN verdict as passed; typical
-corner with sign-off's extracted SPEF for power). R36's and R34's figures
-are in runs/runs.rst, sections 2.36 and 2.37, R31's in section 2.33, release
-1.0's (run R15) in section 2.18.
+Each target is listed below against run R38 (release 1.1) and run R37,
+which has the same databases and figures, from their sign-off runs and
+their own checks. Power is taken at the typical corner with sign-off's
+extracted SPEF. Earlier runs' figures are in Norma-ASRC flow runs (R36 and
+R34 in sections 2.36 and 2.37, R31 in 2.33, release 1.0's run R15 in 2.18).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -236,91 +84,112 @@ are in runs/runs.rst, sections 2.36 and 2.37, R31's in section 2.33, release
 
 ## What is closed and what is open
 
-Closed on run R38's sign-off run (release 1.1, from an empty build folder at
-one commit), as on R37's before it on the same databases: setup and hold in
-every mode and corner, every electrical item (slew, capacitance and fanout),
-antenna, DRC with the density windows, LVS, every clock item, the RTL match
-and equivalence, the constrained, crossings and exceptions items, IR drop
-and power; and the ten own-check steps on its final database. The routed ECO
-is a stage of `make final`.
+Closed on R38's sign-off run, as on R37's before it on the same databases:
+setup and hold in every mode and corner, every electrical item (slew,
+capacitance and fanout), antenna, DRC with the density windows, LVS, every
+clock item, the RTL match and equivalence, the constrained, crossings and
+exceptions items, IR drop and power, and the ten own-check steps on its
+final database. The routed ECO is a stage of `make final`.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- `top_layer`, the command's count of the ports on their bond pads (a
-  `tool:` row), tried again in R34's, R36's, R37's and R38's runs and on
-  R37's and R38's databases alone with signoff 1.6d, for which `make top-layer`
-  stands in. While it stands, the verdict
-  is SIGNOFF OPEN and the design is not signed off.
+- `top_layer`, the command's count of the 40 signal ports on their bond
+  pads (TopMetal2) as nets above Metal5. `[routing]` has no setting to
+  exempt a bond pad, so the row is a `tool:` row, and the own check
+  `make top-layer` stands in for it (no signal shape above Metal5 outside
+  the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
+  R37 and R38 and on R37's and R38's final databases alone. While it
+  stands, the verdict is SIGNOFF OPEN and the design is not signed off.
 
-The hand-off views were rebuilt from R38's final database, one corner a
-session, and read back, within 0.0371 ns of flat timing at the slow,
-typical and fast corners (runs/runs.rst, section 2.39), as from R37's.
-
-Weaknesses found in the runs and probes, beside the open rows:
+Weaknesses found in the runs and probes, beside the open row:
 
 - the floorplan's utilization is 54.5%, 0.04 points inside the band that
   the floorplan check holds (53% within 1.5 points), so a larger netlist in
   the fixed outline fails that check;
-- the engine's lane clocks arrive at about 6.4 ns at the slow corner (two
-  gates and a tree of 13 levels) against about 4.3 ns at the writer, and the
-  engine-to-writer paths carried the tree stage's and global route's worst
-  setup in R30 (-1.42 and -0.92 ns) until the ECO's repair;
+- the engine's lane clocks arrive late against the writer's registers: in
+  R30 the lane clock of `u_pp_engine.a_sample_ok` arrived at 6.36 ns at
+  the slow corner, and its path into `u_eb_writer.wr_addr[1]` carried the
+  tree stage's and global route's worst setup (-1.42 and -0.92 ns) until
+  the ECO's repair (Norma-ASRC flow runs, section 2.32);
 - from its second round the ECO's log reads "wires of 0 of N nets
-  removed" (R26, R27, R31, R34, R37 and R38, and trial E3): `global_route
-  -end_incremental` itself removes the detailed wires of every net that it
-  reroutes, before the script looks for them. The probe
-  `runs/probes/incremental_wires.tcl` on R38's final database found 20 of
-  20 nets on five resized and five moved buffers without wires after it,
-  and every other net still wired (runs/runs.rst, section 2.40). The
-  router reroutes those nets from their new guides; the log line misleads
-  and the script's own removal matters only in the first round, which
-  removes every signal wire. Neither was changed, since any edit to the ECO
-  script reruns the stage;
-- the ECO's gate diode passes took 3,648 s of R38's 6,083 s ECO, in
-  eleven rounds of one diode for each pin over its ratio and a detailed
-  route each; seven rounds placed three diodes or fewer and took 1,897 s.
-  A trace of R38's ECO (run R39, the same database, runs/runs.rst,
-  section 2.41)
-  found every one of those seven rounds holding one pin, `_120644_/A0` on
-  `w_addr[8]`, which got nine diodes 20.6 to 32.6 um away, each joined
-  from Metal4 up while its Metal3 segment stayed at 246 against 200.
-  Freeing the locked cells within 10 um of such a pin placed every diode
-  where it had stood (run R40, section 2.42), since the detailed placer does not
-  move legal cells to make room; a site made for the diode by the script,
-  or another repair, was not tried;
-- the flow scripts' message numbers repeat: FLW 952 in
-  `clock_balance.tcl` and `eco_repair.tcl`, FLW 957 twice in
-  `eco_repair.tcl`, FLW 970 to 974 in `tie_cells.tcl`,
-  `pkt_clock_delay.tcl` and `channel_report.tcl`, so a log search by
-  number must match the text as well;
+  removed" (R26, R27, R31, R34, R37 and R38, and trial E3), because
+  `global_route -end_incremental` itself removes the detailed wires of
+  every net that it reroutes. The probe `runs/probes/incremental_wires.tcl`
+  on R38's final database found 20 of 20 nets on five resized and five
+  moved buffers without wires after it, and every other net still wired
+  (section 2.40). The router reroutes those nets from their new guides, so
+  only the log line misleads, and the script's own removal matters only in
+  the first round. Neither was changed, since any edit to the ECO script
+  reruns the stage;
+- the ECO's gate diode passes took 3,648 s of R38's 6,083 s ECO, in eleven
+  rounds of one diode for each pin over its ratio and a detailed route
+  each. Seven rounds placed three diodes or fewer and took 1,897 s. A trace
+  of R38's ECO (run R39, the same database, section 2.41) found every one
+  of those rounds holding one pin, `_120644_/A0` on `w_addr[8]`, which got
+  nine diodes 20.6 to 32.6 um away, each joined from Metal4 up while its
+  Metal3 segment stayed over 200. Freeing the locked cells within 10 um of
+  such a pin placed every diode where it had stood (run R40, section 2.42),
+  since the detailed placer does not move legal cells to make room. A site
+  made for the diode by the script, or another repair, was not tried;
+- the flow scripts' message numbers repeat (FLW 952 in `clock_balance.tcl`
+  and `eco_repair.tcl`, FLW 957 twice in `eco_repair.tcl`, FLW 970 to 974
+  in `tie_cells.tcl`, `pkt_clock_delay.tcl` and `channel_report.tcl`), so a
+  log search by number must match the text as well;
 - OpenROAD counts an antenna diode as fanout, which sign-off does not, so
   the ECO's electrical repair splits nets of up to eight real loads once
   diodes sit on them (run R32's `fanout11046`, ten loads of which two were
   diodes);
 - the ECO's Steiner estimate of a changed net came out at half its routed
   capacitance or less for one driver in ten over 150 fF (R32's final
-  database); new buffers avoid `sg13g2_buf_1` and the closing rounds catch
+  database). New buffers avoid `sg13g2_buf_1` and the closing rounds catch
   what remains, but drivers from the stages before routing keep their
   sizes;
 - `repair_timing -hold` left one endpoint below zero in R34's last three
   rounds, and in R36's closing rounds, while reporting every endpoint
-  fixed; `hold_delay_cells` stands in for it there (R37), and its
-  threshold of 0.01 ns is the only margin against the few ps by which the
-  ECO's extraction and sign-off's read hold apart;
-- R37's and R38's worst hold is +0.041 ns at the fast corner: the ECO's
+  fixed. `hold_delay_cells` stands in for it there (R37), and its threshold
+  of 0.01 ns is the only margin between the ECO's extraction and sign-off,
+  which read R36's miss within 1 ps of each other;
+- R37's and R38's worst hold is +0.041 ns at the fast corner. The ECO's
   last hold repair reached its 0.05 ns margin on the estimate, and the
   route after it took 9 ps back (its own extraction read +0.041 ns too);
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
-  (runs/runs.rst, section 2.32).
+  (section 2.32).
+
+## Releases
+
+Releases are named by their commit, and the repository carries no tags.
+Each row names the run whose database the release holds and the verdict of
+its sign-off run. Neither release is signed off, since only SIGNOFF PASS
+is.
+
+| Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
+|---|---|---|---|---|
+| 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
+| 1.1 | 527c724 | R38 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
+
+Release 1.0's figures come from run R15 and one
+`make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
+flow inputs are those of commit 8133fa4. `drc` failed only on its pending
+row, under which nothing failed any more, and the row was then removed. The
+project's own checks passed nine of nine ("9 passed, 1 failed", the failure
+being the verdict). A clean `make signoff` at commit ccd34bc rebuilt R15
+exactly (setup -1.822 ns, cell area 1,314,919 um2), and the flow changes of
+commit 63a741e end that.
+
+Release 1.1 was first named at commit ca4511f with run R37, whose checkout
+was brought from a222f5d to ca4511f (the pending list alone) after its ECO
+and before its sign-off step, so no run had started and ended at ca4511f.
+R38, at 527c724 from start to end, replaces that naming. The flow changes
+from R27 to release 1.1 are listed in Norma-ASRC flow runs, section 3.
 
 ## Tools
 
 The project needs the `signoff` command of this machine, which is the
 project's sign-off: only SIGNOFF PASS from it counts as signed off. It also
 needs OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, OpenROAD, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit
-in `$PDK_ROOT`.
+Icarus Verilog, OpenROAD, KLayout, Python 3 with NumPy and docutils, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -332,13 +201,10 @@ It runs `signoff` on the lock, the design, the bench, coverage and mutants,
 the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and `make check-docs` (every
 reStructuredText document under `doc/` and `runs/` parses with docutils
-without a warning), and prints the count of passed and failed steps. It
-took 12.5 minutes with the default `NUM_CORES=8` from a clean
-clone at commit a1b9df3, 16 minutes with `NUM_CORES=2` at commit 3c2d969,
-and 18 minutes with `NUM_CORES=2` under `env -i` (no environment, no HOME)
-at commit 6eac6af, 20 minutes the same way at commit e84fb01, 19 at
-commit 878184e, which exports a PATH where the environment has none, and 18
-at commit c76bf40 with the document check.
+without a warning), and prints the count of passed and failed steps. From a
+clean clone of commit c76bf40 under `env -i` (no environment, no HOME) with
+`NUM_CORES=2` it took 18 minutes. Earlier CI runs are listed in Norma-ASRC
+flow runs, section 4.
 
 Other targets:
 
@@ -357,7 +223,7 @@ Other targets:
 | `make timing-report ODB=... MODE=func` | timing of a database in one mode |
 | `make clock-report ODB=...` | clock arrival at each macro and its read registers, and each clock's spread |
 | `make channel-report ODB=... CHANNEL_SPEF=...` | tracks, nets and cells of each macro channel, and the need of pre-route macro-pin diodes |
-| `make path-report ODB=... SIGNOFF_DIR=...` | one setup path stage by stage, clock pins over the slew limit with their nets, and insertion delay by unit and macro, on sign-off's SPEF one corner a session |
+| `make path-report ODB=... SIGNOFF_DIR=...` | one setup path stage by stage, clock pins over the slew limit with their nets, and insertion delay by unit and macro, on sign-off's SPEF one corner an OpenROAD process |
 | `make layout-image ODB=...` | a PNG of a placed or routed database |
 | `make check-docs` | docutils on every `.rst` under `doc/` and `runs/`, failing on any warning |
 
@@ -382,4 +248,4 @@ and checks itself with `python3 model/test_model.py`.
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and hook scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | table of runs, run records, probes, layout picture |
+| `runs/` | table of runs, run records, probes, layout pictures (routed and placed) |
