@@ -126,7 +126,8 @@ section 9.
 SPI is mode 0: ``spi_sclk`` idles low, the chip samples ``spi_mosi`` on the
 rising edge and changes ``spi_miso`` after the falling edge. All three inputs
 are sampled on core_clk. A transaction starts when ``spi_cs_n`` falls, and
-bits are sent MSB first.
+bits are sent MSB first. The bits of the two kinds of transaction are listed
+below.
 
 .. table:: Transactions
 
@@ -145,6 +146,8 @@ edge of its last bit.
 
 4.2 Timing
 ----------
+
+The timing at the SPI pins is given below.
 
 .. table:: SPI timing
 
@@ -206,7 +209,7 @@ register clears it.
 --------------
 
 ``irq_n`` is low while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
-Writing 1 to a status bit clears it.
+Writing 1 to a status bit clears it. The status bits are listed below.
 
 .. table:: IRQ_STATUS bits
 

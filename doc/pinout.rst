@@ -12,9 +12,10 @@ Norma-ASRC pinout
 
 The die is 3118.5 um square and carries 72 pads (17 north, 18 east, 16
 south and 21 west): 40 signal pads, 12 core supply pads (six ``VDD``, six
-``VSS``) and 20 I/O supply pads (ten ``IOVDD``, ten ``IOVSS``). Every side has at least one core ``VDD`` and
-one core ``VSS`` pad. Each pad cell is 80 um wide and 180 um deep, with its
-70 um bond pad outside it, and the seal ring encloses the whole ring.
+``VSS``) and 20 I/O supply pads (ten ``IOVDD``, ten ``IOVSS``). Every side
+has at least one core ``VDD`` and one core ``VSS`` pad. Each pad cell is
+80 um wide and 180 um deep, with its 70 um bond pad outside it, and the seal
+ring encloses the whole ring.
 
 Pads are numbered clockwise, starting at the west end of the north side. The
 north and south sides are listed from west to east and from east to west, the

@@ -19,10 +19,12 @@ sample rate against the house frame rate, and resamples every channel with a
 for stream n and slot t for channel t.
 
 The chip is one flat level, ``norma_asrc``, in IHP SG13G2 with a 72-pad ring.
-The core runs at 120 MHz and holds about 30,000 standard cells and 14 SRAM
-macros. The ports, registers and transfer formats are given in the interface
-specification (Norma-ASRC interface specification). This document gives the
-function, the timing rules and the physical plan.
+The core runs at 120 MHz and holds 14 SRAM macros. It was planned at about
+30,000 standard cells and is built with about 41,000 besides buffers and tie
+cells (section 13). The ports, registers and transfer formats are given in
+the interface specification (Norma-ASRC interface specification). This
+document gives the function, the timing rules and the physical plan, whose
+terms comb, channel and spine are defined in section 15.
 
 2 Units
 =======
@@ -152,10 +154,10 @@ output sample in bits 23:0. Bits 31:24 are written as 0.
 
 ``pkt_rx`` samples ``pkt_data``, ``pkt_valid``, ``pkt_err`` and ``pkt_sop`` on
 the rising edge of ``pkt_clk``, each in a flop with no logic in front and a
-single load, so that the flop can be placed beside its pad. The packet format is given in the interface
-specification. A byte counts only while ``pkt_valid`` is high. A byte with
-``pkt_sop`` high starts a packet. If the previous packet is still open, it is
-cut: its last word is never written.
+single load, so that the flop can be placed beside its pad. The packet format
+is given in the interface specification. A byte counts only while
+``pkt_valid`` is high. A byte with ``pkt_sop`` high starts a packet. If the
+previous packet is still open, it is cut: its last word is never written.
 
 The header is checked when its 13th byte arrives. The packet is dropped, and a
 drop marker word is written in its place, in these cases:
@@ -330,8 +332,9 @@ unchanged.
 
 After each measurement that does not reseat the stream: if abs(e) < 2^33
 (2 samples), the lock count increments, saturating at 8, and the stream locks
-when it reaches 8. If abs(e) >= 2^35 (8 samples), the lock and the lock count are
-cleared. Otherwise both are unchanged. ``lock[s]`` shows the lock state.
+when it reaches 8. If abs(e) >= 2^35 (8 samples), the lock and the lock
+count are cleared. Otherwise both are unchanged. ``lock[s]`` shows the lock
+state.
 
 7.3 Stop
 --------
@@ -532,10 +535,11 @@ exceeds its minimum.
 A stream-path reset clears the loop state (R returns to 1.0), the writer
 state, the engine and the processed bits, so every line is muted from at most
 two frames after the reset until streams are processed again. The output
-buffer keeps its contents. Its port rule matters
-because a packet accepted while the writer is in reset could later be spliced
-to another packet's tail. An output-domain reset does not stop media time,
-so read positions and the streams go on, and only the lines are silent.
+buffer keeps its contents. The rule that the packet port is closed during
+this reset matters because a packet accepted while the writer is in reset
+could later be spliced to another packet's tail. An output-domain reset does
+not stop media time, so read positions and the streams go on, and only the
+lines are silent.
 
 In the first cycle after a reset ends, every port behind it accepts a
 transfer: a start of packet in the first ``pkt_clk`` cycle with ``pkt_ready``
@@ -544,6 +548,8 @@ after ``rst_n`` is released internally.
 
 11 Modes
 ========
+
+The three timing modes are listed below.
 
 .. table:: Timing modes
 
@@ -563,9 +569,8 @@ all set, and it is refused otherwise. The BIST select register then drives
 every macro's BIST enable, with idle cycles on both sides of each enable edge,
 and the macros run March C- in parallel. A run ends within 9,000 core cycles
 of its start. DONE and REFUSED are cleared by the next START and set by its
-outcome. Both ports of each 2P macro are
-clocked from core_clk during BIST. The result gives pass or fail for each of
-the 14 macros.
+outcome. Both ports of each 2P macro are clocked from core_clk during BIST.
+The result gives pass or fail for each of the 14 macros.
 
 Each wrapper registers the BIST bus at its macro and compares a BIST read
 one cycle after a register at DOUT has taken it, because the read access
@@ -593,11 +598,19 @@ register resets are held inactive. Every clock gate has its test enable on
 
 The core_clk pad is on the north edge above the spine. The unit clock gates
 (engine, clock recovery, buffer writer, output writer, registers, BIST and the
-SPI target's data registers) sit beside the root, so that at idle only the
-trunk from the pad to these gates toggles. Every gate stays open while its
-domain is in reset, so that each flop behind it takes the reset on a clock
-edge. Fine clock gates from register enables sit under the unit gates.
-pkt_clk and tdm_bclk each have a short local tree with one unit gate.
+SPI target's data registers) are planned beside the root, so that at idle
+only the trunk from the pad to these gates toggles. Every gate stays open
+while its domain is in reset, so that each flop behind it takes the reset on
+a clock edge. Fine clock gates from register enables sit under the unit
+gates. pkt_clk and tdm_bclk each have a short local tree with one unit gate.
+
+In the layout the unit gates are placed in a row under the pad after global
+placement, and the tree builder then moves them 0.8 to 2.0 mm south towards
+their flops. Held under the pad through the tree, they gave every unit
+0.65 ns more insertion delay and left hold at -1.04 ns after repair (trial
+on run R15, Norma-ASRC flow runs, section 2.15), so they stay movable. The
+idle target still holds, at 10.3% of full load on run R38 (Norma-ASRC flow
+runs, section 2.39).
 
 12.1 Fine clock gates
 ---------------------
@@ -645,17 +658,20 @@ clock groups of the standard cells, without the SRAM macros and pads.
 13 Build parameters
 ===================
 
-LANES is 2. The first synthesis counted 48,911 cells with two lanes and
-54,463 with three, without ABC buffers and tie cells, and two lanes land
-nearer the planned 30,000. The runs record keeps both counts.
+LANES is 2. The first synthesis (runs R1 and R2, commit fee5c4f) counted
+48,911 cells with two lanes and 54,463 with three, without ABC buffers and
+tie cells, and two lanes land nearer the planned 30,000. The built design
+holds 41,101 cells besides buffers and tie cells (sign-off's ``size`` figure
+on run R38).
 
 14 RTL freeze
 =============
 
 The RTL was frozen at commit f5a1d76. The freeze fixes the die and core
-outline below. A later RTL change needs a reason from a report, a review or
-a failing test, and its commit names it. Every change to ``rtl/`` after the
-freeze is listed in the table of section 14.1.
+outline below, which section 15 derives. The cell area and utilization are
+those of run R14's floorplan. A later RTL change needs a reason from a
+report, a review or a failing test, and its commit names it. Every change to
+``rtl/`` after the freeze is listed in the table of section 14.1.
 
 .. table:: Outline fixed at RTL freeze
 
@@ -671,9 +687,10 @@ freeze is listed in the table of section 14.1.
    ================================ ==================================================
 
 The core was sized for 53% on the first full synthesis. The pipelines and
-fine clock gates added before the freeze raised the cell area by 8.7%, which
-the outline still holds within the floorplan check's tolerance, so the die
-was kept.
+fine clock gates added before the freeze raised the cell area at the
+floorplan by 8.7%, from 904,002 um2 on the first full run (the sizing note in
+``flow/config.mk``) to 982,398 um2 on run R14. The outline still holds that
+within the floorplan check's tolerance, so the die was kept.
 
 The last RTL changes before the freeze each answer a run or a review:
 
@@ -716,3 +733,60 @@ that asked for it.
             writer's request fields, which then need no  against 53% within 1.5 points, the 102 flops        eb_writer
             tie cell                                     without reset having taken a tie cell each
    ======== ============================================ =================================================== ==========
+
+15 Floorplan
+============
+
+The twelve 512x64 macros are strips of 784.48 by 191.34 um with their pins
+on one long edge. They are placed in pairs, the upper macro in R0 with its
+pins down and the lower one in MX with its pins up, so that both pin edges
+face a channel. The channel is the band between the two macros of a pair.
+It holds their read registers and selects one read bus for the pair (stages
+R and X of section 8.3), because a channel of 100 um has about 104 usable
+Metal3 tracks against the 192 to 227 nets found without that selection
+(Norma-ASRC design review, section 2, finding B1). Three pairs stacked
+against the west or east core edge form a comb. The west comb holds EB0 and
+EB2, EB4 and EB6, and CF0 and CF1 from the north core edge down. The east
+comb holds EB1 and EB3, EB5 and EB7, and CF2 and CF3 from just below the
+north-east keep-out down. Each comb therefore holds the buffer macros of one
+lane (section 8.2) and two coefficient banks. The spine is the column
+between the inner edges of the two combs, where the engine selects and
+registers the lane words and the coefficient pair (stage Y). Every channel
+opens onto the spine, and only Metal5 passes over the macros. The core_clk
+pad stands above the spine. The ingress FIFO and the output buffer (702.83
+by 136.97 um, pins up) stand against the south core edge, west and east,
+beside their pads. These positions answer finding B2 of the design review.
+``flow/scripts/macro_place.tcl`` places the macros by name, and the
+floorplan check holds a placed design to this arrangement.
+
+The core was sized for 53% utilization, (cell area + macro area) / core
+area, and the die adds the pad ring on each side. The sizes and their
+sources are listed below.
+
+.. table:: Floorplan sizes
+
+   ================= ============================================= ==================== ========================================
+   Item              Derivation                                    Value                Source
+   ================= ============================================= ==================== ========================================
+   Macro area        12 x 784.48 x 191.34 + 2 x 702.83 x 136.97    1,993,762 um2        the kit's macro LEF sizes
+   Cell area         measured at the floorplan of the first full   904,002 um2          sizing note in ``flow/config.mk``
+                     run, scan flops and tie cells included
+   Core area         (1,993,762 + 904,002) / 0.53                  5,467,479 um2        the 53% starting utilization
+   Core side         2338.3 um, rounded to 4,871 sites of 0.48 um  2338.08 x 2339.82 um ``CORE_AREA`` in ``flow/config.mk``
+                     across and 619 rows of 3.78 um up
+   Die side          core + about 390 um a side: seal ring and     3118.50 um           ``DIE_AREA`` in ``flow/config.mk``,
+                     bond pad 140 um, pad 180 um, core ring 70 um                       pad ring in ``flow/scripts/footprint.tcl``
+   Keep-out side     core side / 5 = 467.62 um, rounded up to      468.72 um            ``macro_place.tcl``, integration notes
+                     124 rows                                                           (Norma-ASRC integration notes, section 8)
+   Channel           90 um, rounded to rows, within the 80 to      92.2 um              ``macro_place.tcl``, floorplan check
+                     100 um planned for the read buses                                  on run R38
+   Gap between pairs two macro halos of 10 um                      20 um                ``macro_place.tcl``
+   Comb height       3 x (2 x 191.34 + 92.2) um and two gaps, on   1,465.2 um           macro places in run R38's final DEF
+                     the row grid
+   Spine             between the inner edges of the combs          768.8 um, x = 1174.2 floorplan check on run R38
+                                                                   to 1943.0 um
+   ================= ============================================= ==================== ========================================
+
+With 904,002 um2 of cells the rounded core gives 52.97%. The cells at the
+freeze (982,398 um2, run R14) give 54.4% and those of run R38 (985,622 um2)
+54.5%, both within the floorplan check's 1.5 points.
