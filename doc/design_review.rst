@@ -10,9 +10,10 @@ Norma-ASRC design review
 1 Scope
 =======
 
-The plan was reviewed by readers who had only the requirements and the plan.
-They worked concrete cases through it and reported faults they could show. A
-second review added six cases on stream handling and frame timing. Faults
+The plan was reviewed against the requirements and the plan alone, by
+working concrete cases through it, and only faults that a case could show
+were reported. A second review added six cases on stream handling and frame
+timing. Faults
 found while writing the specification are listed as well. Every fix is in the
 chip specification or the interface specification, and every row names the
 bench run or flow check that covers it. The bench runs are described in the
@@ -52,7 +53,8 @@ The first review's findings are listed below.
 3 Findings of the second review
 ===============================
 
-The second review's cases all held for the plan. They are listed below.
+Every case of the second review showed a fault of the plan. The cases are
+listed below.
 
 .. table:: Second review
 
@@ -104,13 +106,16 @@ The faults below were found while the plan was turned into a specification.
 ==============================
 
 The elastic-buffer write register at the combs (chip specification, section
-6.4) was read after the freeze by a reader that had not written it, against
-the specification's writer, commit, BIST and fine-clock-gate sections. The
-reader also simulated the engine's write port with the macro model and the
-kit's clock-gate cell for 30,000 cycles at two and three lanes, against a
-shadow of the acknowledged writes, and found no lost, doubled or misplaced
-write and no read and write of one macro in one cycle. BIST, scan and resets
-in the middle of a write were read, not simulated.
+6.4) was reviewed after the freeze, apart from its design, against the
+specification's writer, commit, BIST and fine-clock-gate sections. The
+engine's write port was also simulated with the macro model and the kit's
+clock-gate cell for 30,000 cycles at two and three lanes, against a shadow
+of the acknowledged writes, and showed no lost, doubled or misplaced write
+and no read and write of one macro in one cycle. The harness of that
+simulation is not kept in the repository, and the commit of the RTL that it
+ran is not recorded. The result was written down with commit a8cd621, which
+fixes findings W2 and W3. BIST, scan and resets in the middle of a write
+were reviewed, not simulated.
 
 .. table:: Findings on the write-port stage
 

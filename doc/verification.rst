@@ -162,9 +162,10 @@ the read's mask, unless ``test_mode`` is high. For a word at IRQ_STATUS whose
 mask covers every enabled bit, ``irq_n`` must be low exactly when an expected
 status bit is enabled. The bench takes IRQ_ENABLE from the script's writes,
 clears it at each ``rst_n`` and ignores a write that overlaps ``rst_n``. Both
-checks were seen to fail on altered copies of two cases: regs with an
-IRQ_STATUS read that expects 0 while every interrupt is enabled, and start
-with a STATUS read that expects stream 1 unlocked.
+checks were seen to fail at commit bd21eb9, which added them, on altered
+copies of two cases: regs with an IRQ_STATUS read that expects 0 while every
+interrupt is enabled, and start with a STATUS read that expects stream 1
+unlocked.
 
 4 SRAM models
 =============
@@ -196,9 +197,9 @@ can on silicon. Each model therefore fails the run on such an access, at
 either port, once BIST_EN has been seen low, so that the random state before
 reset raises no error. The check stands for the idle cycles that the chip
 specification (section 11.1) asks for on both sides of each enable edge. It
-was seen to fail the bist run on a copy of the BIST controller whose
-``bist_sel`` falls in the first drain cycle (mutant 103 of section 7), which
-the fault-free models otherwise hide.
+was seen to fail the bist run at commit 1fe846c, which added it, on a copy
+of the BIST controller whose ``bist_sel`` falls in the first drain cycle
+(mutant 103 of section 7), which the fault-free models otherwise hide.
 
 A 1P model whose instance path holds ``g_ebuf[C]`` or ``g_coef[B]`` loads
 tests/cases/RUN/ebufC.hex or coefB.hex at time 0, with RUN from ``+test=RUN``.
@@ -213,8 +214,8 @@ read register must match the halves written since the last BIST run. A read
 of a word that has not been written since then is not compared. The check
 covers the write register at the combs (chip specification, section 6.4),
 whose write reaches the macro a cycle after the acknowledge. It was seen to
-fail on two altered copies of ``pp_engine``, with the bench at the write
-register's commit:
+fail on two altered copies of ``pp_engine``, with the bench and RTL of commit
+74aa7fe, which added the write register and the check:
 
 .. table:: Write check on altered engines
 
@@ -330,14 +331,15 @@ loaded with 0x5A5A_5A5A rotated right by the stream number, so every bit of
 the loop's position select carries a 1 in some streams and a 0 in others, and
 a select bit that leaks changes a converted frame. The run was seen to fail on
 a copy of the loop in which bit 25 of stream 0's fraction select is inverted
-(mutant 1 of the ``--seed 3`` draw): line 0 differs from frame edge 2572 on. Being loaded as running, no
-stream is settling, so a packet of every stream 100 samples ahead must then be
-dropped by the window rule. These packets are cut after their first sample
-word, because the drop is decided and counted at header word 1. Drops then
-arm each stream's candidate. A packet of the next stream at that index must be dropped, and a
-packet of each stream at its own candidate must restart it. After a disable
-and a new enable, every stream must start again on a packet that follows on
-from its newest sample.
+(mutant 1 of the ``--seed 3`` draw): line 0 differs from frame edge 2572
+on. Being loaded as running, no stream is settling, so a packet of every
+stream 100 samples ahead must then be dropped by the window rule. These
+packets are cut after their first sample word, because the drop is decided
+and counted at header word 1. Drops then arm each stream's candidate. A
+packet of the next stream at that index must be dropped, and a packet of
+each stream at its own candidate must restart it. After a disable and a new
+enable, every stream must start again on a packet that follows on from its
+newest sample.
 
 The starts run has no frame sync, so the read positions stay at 0 and every
 packet, far behind them, passes the window rule. Each stream is started by a
@@ -457,8 +459,10 @@ pulse being a frame start (sections 9.1 and 9.2). Frames whose content depends
 on the exact cycle at which a reset acts are not checked. The run checks 21
 frames, 5 of them with audio, and skips 16.
 
-The reset tests were seen to fail on altered copies of the RTL, listed below.
-Each copy was built with the bench by hand under build/ and is not kept.
+The reset tests were seen to fail on altered copies of the RTL, listed below,
+with the bench of commit 56ef326, which added the sweeps. Each copy was
+built and run outside the sign-off configuration, under build/, and is not
+kept.
 
 .. table:: Resets run on altered RTL
 
@@ -475,8 +479,10 @@ Each copy was built with the bench by hand under build/ and is not kept.
    media_time.sv      FRAME_COUNT keeps its value in reset         7 failures, every FRAME_COUNT read of part 5
    ================== ============================================ ======================================================
 
-The run also passed from seeds 1 to 4, 6 and 7 and from a start of zeros, run
-by hand. Sign-off's gate-level check (``signoff run signoff/norma_asrc.toml
+The run also passed from seeds 1 to 4, 6 and 7 and from a start of zeros,
+built and run outside the sign-off configuration. The commit of those runs
+is not recorded, and the statement dates from commit 66e8957. Sign-off's
+gate-level check (``signoff run signoff/norma_asrc.toml
 --only gatesim -j 2``) passed with this bench at commit d11fc7d on run R14's
 synthesized netlist and final database, 24 of 24 items in 301 s. There the
 resets run took 1.7 to 2.6 s on the synthesized netlist and 10.6 to 14.1 s on
@@ -714,48 +720,58 @@ The program and each run's log are kept under build/signoff/norma_asrc/bench/.
 9 Own sign-off scripts
 ======================
 
-The sign-off command leaves seven targets of the specification to the
-project's own scripts: the idle and partial cell power, the static drop at
-1.25 times full-load power, macro enables only with an access, the
-four-state reset behaviour of the outputs, the memory BIST on the final
-netlist, the scan shift through every chain and the starting utilization. An eighth script
-stands in for the routing check's ``top_layer`` item, which counts the ports
-on their bond pads as signal nets above Metal5. Each script is a make
-target. It reads the final netlist by default, prints the figures it judged,
-and ends with one verdict line ``NAME: PASS`` or ``NAME: FAIL`` followed by the
-figures and the files it read. It exits non-zero on a fail. A script that
-cannot run, because an input is missing, a tool fails or times out, or a
-result line cannot be read, prints FAIL.
+The sign-off command leaves eight targets of the specification to the
+project's own scripts: the share of flops behind clock gates, the idle and
+partial cell power, the static drop at 1.25 times full-load power, macro
+enables only with an access, the four-state reset behaviour of the outputs,
+the memory BIST on the final netlist, the scan shift through every chain,
+and the starting utilization with the other floorplan targets. A ninth
+script stands in for the routing check's ``top_layer`` item, which counts
+the ports on their bond pads as signal nets above Metal5. Each script is a
+make target and an entry of the Makefile's OWN_CHECKS. It reads the final
+netlist or database by default, prints the figures it judged, and exits
+non-zero on a fail. The seven scripts under scripts/ end with one verdict
+line ``NAME: PASS`` or ``NAME: FAIL`` followed by the figures and the files
+it read, and print FAIL when they cannot run, because an input is missing, a
+tool fails or times out, or a result line cannot be read. The gating and
+floorplan checks, which CI also runs on the synthesized netlist and the
+placed database, end with ``gated_flops: passed`` or
+``check_floorplan: passed``, or with a count of failures.
 
 .. table:: Own sign-off scripts
 
-   ================ ======================== ===================================== =====================================
-   Target           Script                   Judges                                Make variables read
-   ================ ======================== ===================================== =====================================
-   power            scripts/power.py         idle and partial cell power against   NETLIST, FINAL_ODB, SPEF,
-                                             full load, at most 15% and 40%        POWER_CORNER
-   ir-drop          scripts/ir_drop.py       static drop per rail at 1.25 times    FINAL_ODB, the power run's
-                                             full load, at most 2%                 power.json
-   sram-enables     scripts/sram_enables.py  no macro enable without a write or a  NETLIST, the power run's
-                                             used read, RTL and netlist            power.json
-   xcheck           scripts/xcheck.py        no output pin unknown after reset     NETLIST
-   bist-netlist     scripts/bist_netlist.py  March C- passes on all 14 macros      NETLIST, BIST_FAULT
-   scan-chains      scripts/scan_chains.py   every chain shifts in exactly its     NETLIST, SCAN_REPORT
-                                             length
-   check-floorplan  flow/scripts/            utilization at the floorplan, 53%     ODB
-                    check_floorplan.py       within 1.5 points
-   top-layer        scripts/top_layer.py     no signal shape above Metal5 outside  FINAL_ODB
-                                             the pad cells and bond pads
-   ================ ======================== ===================================== =====================================
+   ===================== ================================ ===================================== ========================================
+   Target                Script                           Judges                                Make variables read
+   ===================== ================================ ===================================== ========================================
+   check-gating-final    flow/scripts/gated_flops.py      at least 95% of flops behind a clock  RESULTS (6_final.v)
+                                                          gate, every gate under a unit gate
+   check-floorplan-final flow/scripts/check_floorplan.py  utilization at the floorplan, 53%     RESULTS (2_floorplan.odb, 6_final.odb,
+                                                          within 1.5 points, keep-out, pad      scan_chains.json), LANES
+                                                          sides, macro combs, routing layers,
+                                                          scan flops and chains
+   power                 scripts/power.py                 idle and partial cell power against   NETLIST, FINAL_ODB, SPEF,
+                                                          full load, at most 15% and 40%        POWER_CORNER
+   ir-drop               scripts/ir_drop.py               static drop per rail at 1.25 times    FINAL_ODB, the power run's
+                                                          full load, at most 2%                 power.json
+   sram-enables          scripts/sram_enables.py          no macro enable without a write or a  NETLIST, the power run's
+                                                          used read, RTL and netlist            power.json
+   xcheck                scripts/xcheck.py                no output pin unknown after reset     NETLIST
+   bist-netlist          scripts/bist_netlist.py          March C- passes on all 14 macros      NETLIST, BIST_FAULT
+   scan-chains           scripts/scan_chains.py           every chain shifts in exactly its     NETLIST, SCAN_REPORT
+                                                          length
+   top-layer             scripts/top_layer.py             no signal shape above Metal5 outside  FINAL_ODB
+                                                          the pad cells and bond pads
+   ===================== ================================ ===================================== ========================================
 
 The defaults are the flow's final results: NETLIST is
 build/flow/results/ihp-sg13g2/norma_asrc/base/6_final.v, FINAL_ODB the
 6_final.odb beside it, SCAN_REPORT the stitcher's scan_chains.json beside it,
 and SPEF the sign-off command's parasitics for the power corner,
-build/signoff/full/parasitics/typ_1p20V_25C.spef. ``make own-checks`` runs every
-target of OWN_CHECKS and counts the passes. Outputs go to build/own/NETLIST_NAME/.
-ir-drop and sram-enables read the last power run on the same netlist and
-fail without one.
+build/signoff/full/parasitics/typ_1p20V_25C.spef. ``make own-checks`` runs
+every target of OWN_CHECKS and counts the passes, and ``make signoff`` runs
+the sign-off command and then the same nine targets, so it counts ten steps.
+Outputs go to build/own/NETLIST_NAME/. ir-drop and sram-enables read the
+last power run on the same netlist and fail without one.
 
 9.1 Gate-level models
 ---------------------
@@ -803,9 +819,10 @@ FINAL_ODB is empty), the corner's Liberty, constraints/func.sdc, the SPEF and
 the window's SAIF, and runs ``report_power``. Cell power is the sum of the
 Sequential, Combinational and Clock groups, so the macros and pads are left
 out. At least 95% of the pins must carry activity from the SAIF, and the
-groups must add up to the total. The specification names no corner for the
-power targets, so the script uses the typical corner (typ_1p20V_25C), as the
-sign-off command's power check does. With SPEF empty the run has no
+groups must add up to the total. The requirements name no corner for the
+power targets. The chip specification (Norma-ASRC chip specification,
+section 12.2) sets the typical corner (typ_1p20V_25C), which the script and
+the sign-off command's power check both use. With SPEF empty the run has no
 parasitics, and the verdict line says so.
 
 The idle window ends before the idle case stops its frame sync at 147.8 us.
@@ -926,41 +943,48 @@ return its offsets. The check fails on a database without routed signal nets.
 ------------------
 
 Every script was run once on a bad input and failed, as listed below. The
-bad inputs are made in the build folder and are not kept.
+bad inputs are made in the build folder and are not kept. The runs of the
+gating and floorplan checks are recorded in Norma-ASRC flow runs, sections
+2.5 and 2.7.
 
 .. table:: Runs on bad inputs
 
-   ============= =========================================== ==================================================
-   Script        Bad input                                   Verdict line
-   ============= =========================================== ==================================================
-   power         the workload case given as the idle load    FAIL, idle 100.0% (at most 15%)
-                 (``scripts/power.py --idle workload``)
-   power         the default SPEF, before any sign-off run   FAIL, SPEF ... is missing or empty
-   power         a workload window from 100.0 to 266.7 us,   FAIL, lock is 11111111 at 266666 ns in workload,
-                 before the streams are enabled              with streams 00000000 enabled
-   ir-drop       R14's full-load powers scaled 2.5 times     FAIL, VDD 2.10%, VSS 1.31% (at most 2%)
-                 (``scripts/ir_drop.py --factor 2.5``)
-   ir-drop       the full-load table with 10 mW on a bond    FAIL, VDD carries 61.900 mW of the 74.407 mW set
-                 pad, which has no supply pin
-   sram-enables  elastic-buffer macro 3 held enabled on the  FAIL, 4 misses over 3 runs and 14 macros
-                 RTL (``--force-enable 3``)
-   sram-enables  a copy of R14's final netlist with A_MEN of FAIL, 6 misses over 3 runs and 14 macros
-                 elastic-buffer macro 0 tied high
-   xcheck        the synthesized netlist with the irq_n      FAIL, 5988 of 5988 samples hold an unknown
-                 flop's reset tied off and its D on its Q    output, irq_n=x
-   bist-netlist  BIST_FAULT=g_coef[2]                        FAIL, 1 of 14 macros fail March C- (coefficient
-                                                             bank 2), BIST_RESULT 0x0400
-   bist-netlist  BIST_FAULT=g_coef[9], which names no macro  FAIL, the fault text g_coef[9] matches no
-                                                             single-port macro instance
-   top-layer     R14's 6_final.odb with a 50 um TopMetal1    FAIL, 1 signal shape above Metal5 outside the
-                 segment added to net6294 in the core        pad cells and bond pads
-   top-layer     the same with one TopVia1 via instead       FAIL, as above, via TopVia1EWNS on TopMetal1
-   top-layer     R14's 3_place.odb, not routed               FAIL, no signal net of ... has a wire
-   scan-chains   the hand-made report with one flop taken    FAIL, shift length differs from the report in
-                 out of chain 4                              chain 4
-   scan-chains   the hand-made netlist with chain 5 cut      FAIL, shift length differs from the report in
-                 after its first flop                        chain 5
-   ============= =========================================== ==================================================
+   =============== =========================================== ==================================================
+   Script          Bad input                                   Verdict line
+   =============== =========================================== ==================================================
+   gated_flops     the synthesized netlist of commit acff8ff   share 71.2%, ``gated_flops: 233 failures``
+                   with the engine's unit gate deleted
+   check_floorplan a copy of the stitcher's chain report with  FAIL chain 6 ends on a synchronizer's first stage,
+                   chain 6 cut after ``u_reset_pkt.stage1``    u_core.u_clocking.u_reset_pkt.stage1$_DFF_PN0_
+                   (check of commit 462ae77)
+   power           the workload case given as the idle load    FAIL, idle 100.0% (at most 15%)
+                   (``scripts/power.py --idle workload``)
+   power           the default SPEF, before any sign-off run   FAIL, SPEF ... is missing or empty
+   power           a workload window from 100.0 to 266.7 us,   FAIL, lock is 11111111 at 266666 ns in workload,
+                   before the streams are enabled              with streams 00000000 enabled
+   ir-drop         R14's full-load powers scaled 2.5 times     FAIL, VDD 2.10%, VSS 1.31% (at most 2%)
+                   (``scripts/ir_drop.py --factor 2.5``)
+   ir-drop         the full-load table with 10 mW on a bond    FAIL, VDD carries 61.900 mW of the 74.407 mW set
+                   pad, which has no supply pin
+   sram-enables    elastic-buffer macro 3 held enabled on the  FAIL, 4 misses over 3 runs and 14 macros
+                   RTL (``--force-enable 3``)
+   sram-enables    a copy of R14's final netlist with A_MEN of FAIL, 6 misses over 3 runs and 14 macros
+                   elastic-buffer macro 0 tied high
+   xcheck          the synthesized netlist with the irq_n      FAIL, 5988 of 5988 samples hold an unknown
+                   flop's reset tied off and its D on its Q    output, irq_n=x
+   bist-netlist    BIST_FAULT=g_coef[2]                        FAIL, 1 of 14 macros fail March C- (coefficient
+                                                               bank 2), BIST_RESULT 0x0400
+   bist-netlist    BIST_FAULT=g_coef[9], which names no macro  FAIL, the fault text g_coef[9] matches no
+                                                               single-port macro instance
+   top-layer       R14's 6_final.odb with a 50 um TopMetal1    FAIL, 1 signal shape above Metal5 outside the
+                   segment added to net6294 in the core        pad cells and bond pads
+   top-layer       the same with one TopVia1 via instead       FAIL, as above, via TopVia1EWNS on TopMetal1
+   top-layer       R14's 3_place.odb, not routed               FAIL, no signal net of ... has a wire
+   scan-chains     the hand-made report with one flop taken    FAIL, shift length differs from the report in
+                   out of chain 4                              chain 4
+   scan-chains     the hand-made netlist with chain 5 cut      FAIL, shift length differs from the report in
+                   after its first flop                        chain 5
+   =============== =========================================== ==================================================
 
 The hand-made netlist (tests/cases/scan_small/) holds eight short chains with
 a clock gate in chain 1 and a lockup latch in chain 2, and its report
