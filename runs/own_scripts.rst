@@ -10,8 +10,9 @@ Norma-ASRC own sign-off scripts
 1 Netlists
 ==========
 
-No final netlist exists yet, so the scripts were developed and run on the
-three netlists below. None has extracted parasitics.
+At commit 4b0a7e8 no final netlist existed, so the scripts were developed and
+run on the three netlists below. None has extracted parasitics. The later runs
+on final databases are listed in section 5.
 
 .. table:: Netlists read
 
@@ -98,13 +99,13 @@ the plain ones.
    idle     1.196       0.045          0.022   1.263
    ======== =========== ============== ======= =======
 
-On the synthesized netlist the combinational power falls to a quarter with two of eight streams, as the
-engine's work does, but the flops take 83% of their full-load power, and 65%
-on the placed netlist. Most flops therefore stay clocked while any stream is
-processed, and the partial share rests on the clock gating inside the engine
-and the loop rather than on the amount of work. Neither figure is a sign-off
-figure: the final netlist has a clock tree, and its SPEF is extracted from
-the routing.
+On the synthesized netlist the combinational power falls to a quarter with
+two of eight streams, as the engine's work does, but the flops take 83% of
+their full-load power, and 65% on the placed netlist. Most flops therefore
+stay clocked while any stream is processed, and the partial share rests on
+the clock gating inside the engine and the loop rather than on the amount of
+work. Neither figure is a sign-off figure: the final netlist has a clock
+tree, and its SPEF is extracted from the routing.
 
 OpenSTA printed the unannotated pin count of the placed database as
 18446744073709551580, a count of -36 printed unsigned, while
@@ -132,11 +133,17 @@ holds the length to the list.
 5 Not run
 =========
 
-No script has read the final netlist, its database or its SPEF, because the
-flow has not reached routing, so the SPEF path of the power script has been
-run only with the estimated SPEF. Power was not run on 4_cts.v, whose
-database was rebuilt before it could be read. The floorplan check was not
-rerun here, since CI runs it on every landing.
+At commit 4b0a7e8 no script had read a final netlist, its database or its
+SPEF, because the flow had not reached routing, so the SPEF path of the
+power script had been run only with the estimated SPEF. Power was not run on
+4_cts.v, whose database was rebuilt before it could be read. The floorplan
+check was not rerun here, since CI runs it on every landing.
+
+The scripts have since run on final databases with extracted SPEF: on run R14
+in sections 6 to 8 and in Norma-ASRC flow runs, section 2.13, and with
+``make signoff`` or ``make own-checks`` on the final databases of run R15 and
+later runs (Norma-ASRC flow runs, sections 2.18 to 2.39). The own checks on
+the release database of run R38 are in Norma-ASRC flow runs, section 2.39.
 
 6 Signal layers above Metal5
 ============================
@@ -202,15 +209,15 @@ that only the GDS holds is left to the DRC and LVS decks.
 7 Memory BIST on R14's final netlist
 ====================================
 
-``make bist-netlist`` runs March C- on all 14 macros through the final
-netlist (Icarus, cell models written from the Liberty functions, the
-project's SRAM models) and reads BIST_CTRL and BIST_RESULT over SPI. It
-prints one line for each result bit of BIST_RESULT, so every macro's pass or
-fail is shown. ``BIST_FAULT``
-plants a stuck-at-0 fault on output bit 17 of the single-port macro whose
-instance path contains the given text. A fault text that matched no instance
-used to leave a clean run that passed. Since commit 0dfc9a3 the script prints
-the faulted instance from the model's own line and fails when there is none.
+``make bist-netlist`` runs March C- on all 14 macros through the final netlist
+(Icarus, cell models written from the Liberty functions, the project's SRAM
+models) and reads BIST_CTRL and BIST_RESULT over SPI. It prints one line for
+each result bit of BIST_RESULT, so every macro's pass or fail is shown.
+``BIST_FAULT`` plants a stuck-at-0 fault on output bit 17 of the single-port
+macro whose instance path contains the given text. A fault text that matched
+no instance used to leave a clean run that passed. Since commit 0dfc9a3 the
+script prints the faulted instance from the model's own line and fails when
+there is none.
 
 The runs below read R14's 6_final.v with the scripts of commit 0dfc9a3.
 
@@ -296,7 +303,7 @@ output pads' ``pad`` pins, joined to their ports by abutment, and 732
 outputs that drive nothing (668 of the tree's dummy loads and the 64
 unconnected ``A_DOUT`` pins of the two 2P macros).
 
-6.1 Port timing of the models
+8.1 Port timing of the models
 -----------------------------
 
 The comparison timed 13 ports at each corner, with the board's drivers and
@@ -328,7 +335,7 @@ later than in flat timing. Some lines of the slow corner:
    slow_1p08V_125C  tdm_data[0]  tdm_bclk  clock to output, earliest    8.4868    8.5204  +0.0336  optimistic
    slow_1p08V_125C  pkt_ready    pkt_clk   clock to output, earliest    8.3803    8.4149  +0.0346  optimistic
 
-6.2 Input transitions of the models
+8.2 Input transitions of the models
 -----------------------------------
 
 The first models were written with ideal input edges, as the SDC without
@@ -337,7 +344,7 @@ they passed with 26 ps. With the board's drivers on both sides, the input
 setup of the models was 1.77 ns short of flat timing at the slow corner,
 because the input pads answer the board's 3.6 ns falling edge with 2.8 ns,
 which a scalar arc written at an ideal edge cannot hold. The models were
-then written with each input's transition from the flat session. They came
+then written with each input's transition from flat timing. They came
 out 0.61 ns pessimistic, because ``set_input_transition`` takes the default
 library's 20 to 80% thresholds while the driver's slews are the pad
 library's 10 to 90%, a ramp 1.33 times as slow: the pad took 3.42 ns
@@ -356,7 +363,7 @@ library (commit 773e4a9), the pad delay matched and the models came within
    transitions, pad library default  board drivers       +0.035 ns, earliest output     pass
    ================================= =================== ============================== =======
 
-6.3 Checks on bad inputs
+8.3 Checks on bad inputs
 ------------------------
 
 Each check was run once on a view made bad on purpose, and each failed. The
@@ -370,7 +377,7 @@ inputs and the lines that failed them are listed below.
    port timing comparison     slow model written from the func SDC with its  13 figures over, input setup -1.52 ns
                               board drivers
    port timing comparison     fast model written with the slow and fast      14 figures over, lock[7] earliest output +5.27 ns
-                              corners loaded in one session
+                              corners loaded in one OpenROAD process
    SPEF read-back             R14's ``6_final.v``, without antenna cells     read_spef printed Warning 1650, net ANTENNA_103
                                                                              not found
    SPEF read-back             slow SPEF without the D_NET of one net         unannotated driver fanout10044/X reaches
@@ -390,7 +397,7 @@ GDS read-back prints its message and exits with 1. ``fill_activ.py`` raises
 ``SystemExit`` with a message when the seal ring is missing, which KLayout
 ends with 0.
 
-6.4 Rerun with board.sdc
+8.4 Rerun with board.sdc
 ------------------------
 
 The board constraints were then renamed ``board.sdc`` and lost their 10 pF
@@ -414,11 +421,14 @@ against this flat timing, so with these constraints the input transitions
 change nothing at the compared ports. They are kept because they cost
 nothing and hold the model to the board's edges if those slow down again.
 
-6.5 Not checked
+8.5 Not checked
 ---------------
 
-The views were built from R14 only, not from a database after an ECO, and
-R14 is not signed off. No tool has yet placed the abstract or used the
+These views were built from R14, which is not signed off, and not from a
+database after an ECO. The views were later rebuilt and read back on runs
+R24, R27, R31, R36, R37 and R38, and those of release 1.1 come from run R38
+(Norma-ASRC hand-off views, section 8, and Norma-ASRC flow runs, section
+2.39). For the views of R14, no tool had placed the abstract or used the
 timing models in a design of its own. The comparison covers 13 of the 40
 signal ports, without derates, uncertainty or exceptions, and only the
 functional mode. The models carry no on-chip variation, give the latest

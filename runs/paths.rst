@@ -3,9 +3,9 @@
 .. Lookup path, clock slew and insertion delay on R23
 .. ============================================================================
 
-==================================================
-Norma-ASRC lookup path, clock slew and insertion
-==================================================
+======================================================
+Norma-ASRC lookup path, clock slew and insertion delay
+======================================================
 
 1 Method
 ========
@@ -19,22 +19,22 @@ by ``flow/scripts/routed_report.tcl`` of commit 9cb772b:
        ODB=build/flow/results/ihp-sg13g2/norma_asrc/base_eco4/6_final.odb \
        SIGNOFF_DIR=build/signoff/full PATHS_OUT=runs/paths
 
-Each corner runs in a session of its own, loads only that corner's Liberty,
-reads sign-off's SPEF of that corner with ``read_spef -corner`` and times
-``constraints/func.sdc`` with propagated clocks and on-chip variation. The
-output is in ``runs/paths/paths_slow.txt``, ``paths_typ.txt`` and
+Each corner runs in an OpenROAD process of its own, loads only that corner's
+Liberty, reads sign-off's SPEF of that corner with ``read_spef -corner`` and
+times ``constraints/func.sdc`` with propagated clocks and on-chip variation.
+The output is in ``runs/paths/paths_slow.txt``, ``paths_typ.txt`` and
 ``paths_fast.txt``. Routed lengths are summed from the path points of each
-net's wire in the database, and unit areas are the 10th to 90th percentile
-of the places of each unit's named cells. A logic cell carries no module
-name after flat synthesis, so the unit "there" is the one that owns most
-named cells in the cell's 50 um bin.
+net's wire in the database, and unit areas are the 10th to 90th percentile of
+the places of each unit's named cells. A logic cell carries no module name
+after flat synthesis, so the unit "there" is the one that owns most named
+cells in the cell's 50 um bin.
 
-The session reproduces sign-off's figures, as the following table shows.
+The report reproduces sign-off's figures, as the following table shows.
 
-.. table:: Session figures against sign-off's, R23
+.. table:: Report figures against sign-off's, R23
 
    ============================================= ============ ============
-   Figure                                        Sign-off     Session
+   Figure                                        Sign-off     Report
    ============================================= ============ ============
    Lookup path slack, slow (ns)                  -0.7046      -0.705
    Lookup path slack, typical (ns)               3.0570       3.057
@@ -82,16 +82,16 @@ The wires are slow through the cells that drive them: the buf_1 drivers of
 the stream select reach output slews of 0.40 to 0.78 ns, and ``_150215_``
 drives 0.245 pF with a slew of 1.18 ns.
 
-Every cell up to ``_150215_`` is placed at y = 898 to 962 um, inside the
-area of ``u_regs`` (x 1289 to 1645, y 486 to 996) at its boundary with the
-south end of ``u_clk_recovery``. The select nets are 123 to 880 um long
-although their drivers sit within 170 um of each other, so their loads are
-spread well beyond u_regs. The last two gates are placed in the loop's area
+Every cell up to ``_150215_`` is placed at y = 898 to 962 um, inside the area
+of ``u_regs`` (x 1289 to 1645, y 486 to 996) at its boundary with the south
+end of ``u_clk_recovery``. The select nets are 123 to 880 um long although
+their drivers sit within 170 um of each other, so their loads are spread well
+beyond u_regs. The last two gates are placed in the loop's area
 (``u_clk_recovery``, y 1132 to 1809), at y 1537 and 1212. No cell of the path
-is placed in the band between the two areas (y 996 to 1132), which lies
-within the areas of ``u_pp_engine`` and ``u_clocking``, and the return nets
-cross it twice. The return
-from y 1537 to the endpoint at y 989 is 612 um of routing in two nets.
+is placed in the band between the two areas (y 996 to 1132), which lies within
+the areas of ``u_pp_engine`` and ``u_clocking``, and the return nets cross it
+twice. The return from y 1537 to the endpoint at y 989 is 612 um of routing in
+two nets.
 
 The path splits into three parts:
 
@@ -201,20 +201,21 @@ mean of 2.517 and 1.061 ns over the 249 pkt_clk registers of u_pkt_rx. The
 ingress FIFO's write port (A_CLK) arrives at 1.399 and 0.590 ns.
 
 The writer's registers arrive 1.182 ns after the mean of the eight elastic
-buffer macros at the slow corner (5.245 against 4.064 ns) and 0.559 ns
-after it at the fast corner. That difference is more than twice the
-writer's own spread (0.522 ns slow) and is built into the tree, not spread
-within it. The four macros that miss setup from ``wr_half`` (EB 4 to 7) are
-exactly the four clocked earliest, 1.60 to 1.65 ns ahead of the writer's
-mean, while EB 0 and 2, 0.45 ns ahead, meet it. A shallower flop tree
-under the writer, or a later clock at EB 4 to 7, would therefore give back
-up to about 1.2 ns on those paths, more than the worst miss of 0.79 ns.
-Taking depth out of every flop branch would not serve equally, because the
-macros' read registers in u_pp_engine are clocked after their macros, and
-that lateness is margin for the read path (clock to DOUT 6.4 to 6.6 ns at
-the slow corner). The clock report on R15's tree, with placement estimates,
-put them 0.03 to 0.85 ns after their macros; it was not repeated on R23. Inside u_pp_engine the spread is 3.67 ns at the
-slow corner, the widest of any unit, and in u_clk_recovery 1.78 ns.
+buffer macros at the slow corner (5.245 against 4.064 ns) and 0.559 ns after
+it at the fast corner. That difference is more than twice the writer's own
+spread (0.522 ns slow) and is built into the tree, not spread within it. The
+four macros that miss setup from ``wr_half`` (EB 4 to 7) are exactly the four
+clocked earliest, 1.60 to 1.65 ns ahead of the writer's mean, while EB 0
+and 2, 0.45 ns ahead, meet it. A shallower flop tree under the writer, or a later
+clock at EB 4 to 7, would therefore give back up to about 1.2 ns on those
+paths, more than the worst miss of 0.79 ns. Taking depth out of every flop
+branch would not serve equally, because the macros' read registers in
+u_pp_engine are clocked after their macros, and that lateness is margin for
+the read path (clock to DOUT 6.4 to 6.6 ns at the slow corner). The clock
+report on R15's tree, with placement estimates, put them 0.03 to 0.85 ns after
+their macros; it was not repeated on R23. Inside u_pp_engine the spread is
+3.67 ns at the slow corner, the widest of any unit, and in u_clk_recovery
+1.78 ns.
 
 5 Checks and limits
 ===================
@@ -230,10 +231,9 @@ they should, with make's status 2 and no report past the point of failure:
    make path-report ... SKEW_FROM=u_eb_writers
    Error: routed_report.tcl, 339 no core_clk sinks in unit group 'u_eb_writers'
 
-The following were not done. The placement and pipeline changes of
-section 2 were not tried, and the timing of the nor3's other inputs was
-not traced. The routes of the long clock nets of section 3 were not
-examined layer by layer. Each session prints 28 warnings STA-0101 (object
-'NULL' not found), whose source was not found. They do not change the
-figures, which match sign-off's in the first table. A failing session can
-leave a partial report file behind.
+The following were not done. The placement and pipeline changes of section 2
+were not tried, and the timing of the nor3's other inputs was not traced. The
+routes of the long clock nets of section 3 were not examined layer by layer.
+Each corner's run prints 28 warnings STA-0101 (object 'NULL' not found), whose
+source was not found. They do not change the figures, which match sign-off's
+in the first table. A failing run can leave a partial report file behind.

@@ -483,7 +483,7 @@ high, the power script (run with ``--odb "" --spef ""``) still printed
 - Only the typical corner was run. Power and drop at the slow and fast
   corners, and dynamic drop, were not analysed.
 - All figures of this section are on R14's final database. Later runs
-  are in sections 11 and 12.
+  are in sections 11 to 13.
 
 11 R23, the ECO on R15's database
 =================================
@@ -526,3 +526,43 @@ netlist failed exactly the planted macro: ``BIST_FAULT=g_coef[2]`` failed
 coefficient bank 2 alone (``BIST_RESULT 0x0400``), and
 ``BIST_FAULT=g_ebuf[5]`` elastic buffer 5 alone (``0x0020``).
 
+13 R38, release 1.1
+===================
+
+The own checks of run R38 (``make signoff NUM_CORES=14`` in a clean clone of
+commit 527c724 with an empty build folder, Norma-ASRC flow runs, section
+2.39) ran the power, drop and enable scripts on R38's final netlist and
+database, with the SPEF of R38's sign-off run at the typical corner. The
+scripts' lines in the run's log:
+
+::
+
+     full     workload   160000 to  326666 ns (20001 cycles)  cells   45.464 mW  macros   2.735 mW  pads   2.872 mW  activity on 99.7% of pins
+     partial  partial     60000 to  226666 ns (20001 cycles)  cells   16.569 mW  macros   0.212 mW  pads   0.684 mW  activity on 99.7% of pins
+     idle     idle        12000 to  137000 ns (15001 cycles)  cells    4.684 mW  macros   0.005 mW  pads   0.018 mW  activity on 99.7% of pins
+   power: PASS idle 10.3% (at most 15%), partial 36.4% (at most 40%) of full load 45.464 mW; 6_final.v, typ_1p20V_25C.spef, typ_1p20V_25C
+     1.25 x full load (workload, typ_1p20V_25C): cells 56.830, macros 3.419, pads 3.590, total 63.839 mW
+     VDD  0.800% (9.64 mV) at 63.800 mW, fed at 6 bond pads
+     VSS  0.640% (7.71 mV) at 63.800 mW, fed at 6 bond pads
+   ir_drop: PASS VDD 0.80%, VSS 0.64% (at most 2%) at 1.25 x full load, 63.839 mW; 6_final.odb, typ_1p20V_25C
+   sram_enables: PASS 0 misses over 3 runs and 14 macros; RTL and 6_final.v
+
+Sign-off's own power check read 34.62 mW on its workload and its drop check
+0.42% (5.07 mV) on VDD, from the run's report.json. The release figures are
+given below beside those of R24 (section 12).
+
+.. table:: Power and drop of R24 and R38, typical corner
+
+   ============================================ ============== ==============
+   Figure                                       R24            R38
+   ============================================ ============== ==============
+   Full-load cell power (mW)                    44.201         45.464
+   Idle cell power, share of full load          10.1%          10.3%
+   Partial cell power, share of full load       35.9%          36.4%
+   Drop at 1.25 times full load, VDD and VSS    0.86%, 0.70%   0.80%, 0.64%
+   Power set for the drop (mW)                  62.498         63.839
+   Sign-off power on its workload (mW)          33.9           34.62
+   Sign-off static drop                         0.45%          0.42%
+   ============================================ ============== ==============
+
+As in section 10, only the typical corner was run.
