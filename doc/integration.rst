@@ -415,7 +415,9 @@ which gives 468.72 um. Its corners are listed below in die coordinates.
 
 The upper right corner is the corner of the core. The floorplan places a
 placement blockage and a routing blockage on Metal1 to Metal5 over the whole
-square, and the floorplan check fails on any cell inside it. In the GDS of
+square, and the floorplan check fails on any cell inside the unrounded
+square of one fifth of the core side (467.6 um), which the blockages
+cover. In the GDS of
 run R38 the only drawn shapes inside the keep-out, boundary layers aside,
 are the VDD and VSS straps of the core grid on TopMetal1 and TopMetal2 and
 the TopVia2 cuts between them. It also carries dummy metal fill, Activ fill
