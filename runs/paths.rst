@@ -1,6 +1,6 @@
 .. ============================================================================
 .. paths.rst
-.. Lookup path, clock slew and insertion delay on R23
+.. Lookup path, clock slew and insertion delay, R23 and R38
 .. ============================================================================
 
 ======================================================
@@ -217,7 +217,67 @@ their macros; it was not repeated on R23. Inside u_pp_engine the spread is
 3.67 ns at the slow corner, the widest of any unit, and in u_clk_recovery
 1.78 ns.
 
-5 Checks and limits
+5 Release 1.1, run R38
+======================
+
+The same report was run on R38's final database with the SPEF of R38's
+sign-off run, in R38's clone of commit 527c724 (one minute, two threads):
+
+::
+
+   make path-report NUM_CORES=2 ODB=.../base/6_final.odb \
+       SIGNOFF_DIR=.../signoff/full PATHS_OUT=.../paths_r38
+
+The output is kept in ``runs/paths/r38``. The lookup path of section 2 now
+meets with 3.281 ns at the slow corner (R23: -0.705 ns), 5.220 ns at the
+typical and 6.324 ns at the fast corner. It still runs through
+``u_clk_recovery`` and back, but over 2,108 um of routing (R23: 5,349 um),
+and its cells take 4.508 ns (R23: 8.057 ns). No clock pin is over 150 ps at the typical corner (R23: 6) or at the
+fast corner. At the slow corner, which sign-off's limit does not cover, five
+flops of stream 0's pending registers are at 0.161 to 0.164 ns, behind one
+``sg13g2_buf_4`` (``wire7741``) whose net is routed 296.5 um against a
+half-perimeter of 254.5 um.
+
+The core_clk late arrivals of R38 are listed below beside R23's means.
+
+.. table:: core_clk late arrival, R23 and R38, in ns
+
+   ============================ ========= ========= =========== ========= =========
+   Group                        Slow R23  Slow R38  Slow R38    Fast R23  Fast R38
+                                mean      mean      latest      mean      mean
+   ============================ ========= ========= =========== ========= =========
+   u_eb_writer                  5.245     4.868     5.454       2.234     2.069
+   u_regs                       5.228     4.913     5.157       2.229     2.081
+   u_clk_recovery               5.312     4.861     5.244       2.261     2.071
+   u_pp_engine                  5.271     5.372     6.680       2.231     2.280
+   u_out_buffer                 5.253     5.685     5.832       2.265     2.431
+   u_mbist                      5.024     5.075     5.721       2.150     2.200
+   u_ingress_fifo               3.512     4.682     4.987       1.518     2.018
+   u_spi_target                 4.660     4.653     4.741       1.997     1.980
+   u_media_time                 2.515     4.663     4.832       1.096     1.997
+   EB 0 to 7 A_CLK, mean        4.064     4.427     4.805       1.675     1.849
+   CF 0 to 3 A_CLK, range       3.746 to  4.026 to              1.568 to  1.680 to
+                                4.759     4.855                 1.929     2.004
+   Output buffer A_CLK          4.853     5.390                 2.056     2.227
+   Ingress FIFO B_CLK           2.193     2.383                 0.939     1.008
+   ============================ ========= ========= =========== ========= =========
+
+The writer's registers now arrive 0.441 ns after the mean of the eight
+elastic buffer macros at the slow corner and 0.220 ns after it at the fast
+corner (R23: 1.182 and 0.559 ns), and the macros lie within 0.75 ns of each
+other. The engine keeps the widest spread, 2.616 ns at the slow corner from
+4.064 to 6.680 ns, and 1.131 ns at the fast one. The pkt_clk capture flops
+arrive at 1.786 to 2.282 ns at the slow corner (R23: 1.672 to 1.680 ns),
+since the tree stage delays them towards the mean of the pkt_clk registers
+(``pkt_clock_delay.tcl``).
+
+A shallower tree was not tried on R38. Sign-off reads setup +0.286 ns and
+hold +0.041 ns in every mode and corner, so no miss is left for it to give
+margin back to. The engine's spread is where depth could come out, but the
+read registers clocked after their macros are margin for the read path, as
+section 4 found on R23.
+
+6 Checks and limits
 ===================
 
 An unknown name stops the report. Both of the following runs failed, as
