@@ -1,6 +1,6 @@
 .. ============================================================================
 .. channels.rst
-.. Macro channels and pin diodes of run R23
+.. Macro channels and pin diodes, R23 and R38
 .. ============================================================================
 
 =========================================
@@ -196,7 +196,45 @@ inputs and two gates. The other 4,843, of which 652 to 692 stand in each
 channel, add no antenna margin that check_antennas counts. Sign-off's stricter GDS
 deck was not run on such a layout.
 
-5 Checks and limits
+5 Release 1.1, run R38
+======================
+
+The same script (at commit 527c724) was run on R38's final database with
+the slow SPEF of R38's sign-off run, two threads, 23 s. R38 has no
+pre-route macro-pin diodes, so the script printed its channel, net and
+cell tables and then stopped with FLW-0980 ("no antenna_macro_N diode")
+before its diode section, with make's status 2. The printed part is kept
+in ``runs/channels/r38.txt``. Its tracks and cells are listed below beside
+R23's.
+
+.. table:: Horizontal tracks at the worst cut and cells by region, R23 and R38
+
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+   Region         H free    H free    Nets   Nets   Diodes  Diodes  Cells  Cells
+                  R23 (%)   R38 (%)   leave  leave  R23     R38     R23    R38
+                                      R23    R38
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+   EB0-EB2        63.8      64.3      143    162    777     36      2,538  1,521
+   EB4-EB6        14.0      38.5      246    280    801     47      3,059  1,869
+   CF0-CF1        29.5      23.6      393    323    801     33      2,590  1,612
+   West mouth     90.0      89.9      476    488    16      24      644    530
+   EB1-EB3        50.4      52.1      215    193    766     16      2,564  1,626
+   EB5-EB7        16.8      42.9      283    239    691     26      2,824  1,710
+   CF2-CF3        39.5      33.0      258    270    770     17      2,161  1,471
+   East mouth     86.5      85.5      714    727    117     15      1,237  1,148
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+
+Every channel of R38 keeps at least 23.6% of its horizontal tracks free at
+its worst cut (CF0-CF1), above the 20% that would call for a wider channel.
+The two crowded channels of R23, EB4-EB6 and EB5-EB7, went from 14.0% and
+16.8% to 38.5% and 42.9% once the pre-route macro-pin diodes were dropped,
+and hold 47 and 26 diodes (repair and ECO) instead of 801 and 691. CF0-CF1
+lost 5.9 points with fewer cells in it. At its worst cut 308 of 403
+horizontal tracks are used, 217 of them by nets that neither touch the
+facing macros nor serve their read and BIST cells, so most of its load
+belongs to cells that need no pin there.
+
+6 Checks and limits
 ===================
 
 The script stops with an error on a database without placed macros (R15's
