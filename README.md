@@ -44,6 +44,15 @@ failed", the sign-off step counting its OPEN verdict as passed. The
 hand-off views were rebuilt from it, one corner a process, and read back
 within 0.0371 ns of flat timing at the slow, typical and fast corners.
 
+Run R41, the same command in a clean clone of commit 6a838cd with an empty
+build folder (21:37 on 26 December to 01:52 on 27 December), rebuilt R38's
+databases with the same MD5 sums (the GDS the same layout, differing in its
+time stamps) and ended with the same verdict, the
+`record` item passing 17 of 17 and the own checks "10 passed, 0 failed"
+(section 2.45). The commits after 6a838cd change documents, run records,
+report excerpts, a probe and the pending row's text, which no stage
+reads.
+
 ## Targets and results
 
 Each target is listed below against run R38 (release 1.1) and run R37,
@@ -98,7 +107,7 @@ Open, in `signoff/pending` with its figure and cause:
   exempt a bond pad, so the row is a `tool:` row, and the own check
   `make top-layer` stands in for it (no signal shape above Metal5 outside
   the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
-  R37 and R38 and on R37's and R38's final databases alone. While it
+  R37, R38 and R41 and on R37's and R38's final databases alone. While it
   stands, the verdict is SIGNOFF OPEN and the design is not signed off.
 
 Weaknesses found in the runs and probes, beside the open row:
@@ -202,9 +211,9 @@ the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and `make check-docs` (every
 reStructuredText document under `doc/` and `runs/` parses with docutils
 without a warning), and prints the count of passed and failed steps. From a
-clean clone of commit c76bf40 under `env -i` (no environment, no HOME) with
-`NUM_CORES=2` it took 18 minutes. Earlier CI runs are listed in Norma-ASRC
-flow runs, section 4.
+clean clone of commit 95ce09e under `env -i` (no environment, no HOME) with
+`NUM_CORES=2` it took 19 minutes, beside run R41. Earlier CI runs are listed
+in Norma-ASRC flow runs, section 4.
 
 Other targets:
 
