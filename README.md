@@ -107,7 +107,8 @@ Open, in `signoff/pending` with its figure and cause:
   exempt a bond pad, so the row is a `tool:` row, and the own check
   `make top-layer` stands in for it (no signal shape above Metal5 outside
   the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
-  R37, R38 and R41 and on R37's and R38's final databases alone. While it
+  R37, R38 and R41 and on R37's, R38's and R41's final databases alone.
+  While it
   stands, the verdict is SIGNOFF OPEN and the design is not signed off.
 
 Weaknesses found in the runs and probes, beside the open row:
@@ -161,6 +162,10 @@ Weaknesses found in the runs and probes, beside the open row:
 - R37's and R38's worst hold is +0.041 ns at the fast corner. The ECO's
   last hold repair reached its 0.05 ns margin on the estimate, and the
   route after it took 9 ps back (its own extraction read +0.041 ns too);
+- `make channel-report` stops with FLW-0980 after its tables on a
+  database without pre-route macro-pin diodes, which the flow no longer
+  places, so on R38 its diode section did not run (Norma-ASRC macro
+  channels and pin diodes, section 5);
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
   (section 2.32).
