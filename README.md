@@ -108,8 +108,8 @@ Open, in `signoff/pending` with its figure and cause:
   `make top-layer` stands in for it (no signal shape above Metal5 outside
   the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
   R37, R38 and R41 and on R37's, R38's and R41's final databases alone.
-  While it
-  stands, the verdict is SIGNOFF OPEN and the design is not signed off.
+  While it stands, the verdict is SIGNOFF OPEN and the design is not
+  signed off.
 
 Weaknesses found in the runs and probes, beside the open row:
 
