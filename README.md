@@ -47,9 +47,8 @@ within 0.0371 ns of flat timing at the slow, typical and fast corners.
 Run R41, the same command in a clean clone of commit 6a838cd with an empty
 build folder (21:37 on 26 December to 01:52 on 27 December), rebuilt R38's
 databases with the same MD5 sums (the GDS the same layout, differing in its
-time stamps) and ended with the same verdict, the
-`record` item passing 17 of 17 and the own checks "10 passed, 0 failed"
-(section 2.45). The commits after 6a838cd change documents, run records,
+time stamps) and ended with the same verdict, the `record` item passing 17
+of 17 and the own checks "10 passed, 0 failed" (section 2.45). The commits after 6a838cd change documents, run records,
 report excerpts, a probe and the pending row's text, which no stage
 reads.
 
