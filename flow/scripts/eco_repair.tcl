@@ -157,8 +157,25 @@ proc net_pins {block} {
     return $pins
 }
 
-# Pins of unchanged nets that still miss their slew or capacitance limit,
-# as {net pin section} triples, the pin being the one that the report names
+# Loads of a net that count as fanout: its input pins but the antenna
+# diodes'. OpenSTA counts a diode as a load, and sign-off does not (run R32's
+# fanout11046: ten loads, two of them diodes).
+proc real_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+            && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Pins of unchanged nets that still miss their slew, capacitance or fanout
+# limit, as {net pin section limit} lists, the pin being the one that the
+# report names (the driver for fanout). A fanout miss counts only when the
+# net's loads without its diodes exceed the limit; its limit is the
+# report's, and the other sections give none.
 proc missed_pins {report block pins_before} {
     set missed {}
     set section ""
@@ -167,8 +184,13 @@ proc missed_pins {report block pins_before} {
         if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
             continue
         }
-        if {$section eq "fanout" || ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} {
+        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} {
             continue
+        }
+        set limit ""
+        if {$section eq "fanout"
+            && ![regexp {^\S+\s+([0-9]+)\s+([0-9]+)\s+(-?[0-9]+\s+)?\(VIOLATED\)$} $line -> limit]} {
+            error "$report: unparsed fanout line '$line'"
         }
         set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
         if {$inst eq "NULL"} {
@@ -184,7 +206,10 @@ proc missed_pins {report block pins_before} {
             || [dict get $pins_before $name] ne [pin_list $net]} {
             continue
         }
-        lappend missed [list $net $iterm $section]
+        if {$section eq "fanout" && [llength [real_loads $net]] <= $limit} {
+            continue
+        }
+        lappend missed [list $net $iterm $section $limit]
     }
     close $file
     return $missed
@@ -218,21 +243,67 @@ proc manhattan_um {iterm0 iterm1} {
 # by a buffer beside it, since a stronger driver does not shorten the wire
 # (run R27: g_ebuf[2] A_DIN[34] and g_ebuf[6] A_ADDR[7] came back at
 # 0.61 ns against 0.595 ns after a buffer beside their drivers was routed).
+# A net over its fanout limit has its loads (diodes aside) split into
+# groups of at most the limit, each behind a buffer at the group's centre.
+# repair_design leaves such a net alone: run R42's wire4060 drove 26 BIST
+# data pins of g_ebuf[3] from placement on, through every round.
 # Every other miss gets a strong buffer beside its driver. The buffers are
 # kept from resizing and removal through the setup repair.
 proc electrical_buffers {report block pins_before round} {
     set names {}
     set drive [dict create]
     set far [dict create]
+    set split [dict create]
     foreach item [missed_pins $report $block $pins_before] {
-        lassign $item net iterm section
+        lassign $item net iterm section limit
         set driver [$net getFirstOutput]
-        if {$section eq "slew" && [$iterm isInputSignal]
+        if {$section eq "fanout"} {
+            dict set split [$net getName] [list $net $limit]
+        } elseif {$section eq "slew" && [$iterm isInputSignal]
             && [manhattan_um $driver $iterm] > $::env(ECO_FAR_LOAD)} {
             dict lappend far [$net getName] $iterm
         } else {
             dict set drive [$net getName] $net
         }
+    }
+    # The group buffers of a split net serve its slew and capacitance too
+    dict for {name item} $split {
+        dict unset drive $name
+        dict unset far $name
+    }
+    set groups 0
+    dict for {name item} $split {
+        lassign $item net limit
+        set loads [real_loads $net]
+        set count [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size  [expr {([llength $loads] + $count - 1) / $count}]
+        # the loads in order along the longer side of their bounding box
+        set places {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                error "eco: no location for [iterm_name $iterm]"
+            }
+            lappend places [list $iterm $x $y]
+        }
+        set xs [lmap place $places {lindex $place 1}]
+        set ys [lmap place $places {lindex $place 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set places [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
+        for {set first 0} {$first < [llength $places]} {incr first $size} {
+            set group [lrange $places $first [expr {$first + $size - 1}]]
+            set n [llength $group]
+            set x [expr {[::tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / double($n * $::dbu)}]
+            set y [expr {[::tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]] / double($n * $::dbu)}]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+                            -load_pins [lmap place $group {iterm_pin [lindex $place 0]}] \
+                            -buffer_name "eco_fanout_${round}_" -location [list $x $y]]
+            lappend names [get_full_name $buffer]
+            incr groups
+        }
+        puts "eco: round $round net $name: [llength $loads] loads over the fanout limit of $limit\
+            split into $count groups"
     }
     dict for {name net} $drive {
         if {[dict exists $far $name]} {
@@ -274,7 +345,8 @@ proc electrical_buffers {report block pins_before round} {
         }
         set_dont_touch $cell
     }
-    utl::info FLW 953 "round $round: [expr {[llength $names] - $loads}] buffers beside drivers, $loads beside far loads"
+    utl::info FLW 953 "round $round: [expr {[llength $names] - $loads - $groups}] buffers beside drivers,\
+        $loads beside far loads, $groups beside fanout groups"
     return $names
 }
 
@@ -412,12 +484,13 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 
 # Misses that a round can repair: the pins of the electrical report whose
 # driver is not a pad (the pads' limits are the board's, which sign-off
-# judges by its own rule), and setup and hold endpoints below zero. The
-# report's fanout misses count the antenna diodes, which sign-off does not.
+# judges by its own rule), the drivers over their fanout limit with the
+# antenna diodes left out of the count, and setup and hold endpoints below
+# zero.
 proc core_misses {name} {
     global block
     set pins [llength [missed_pins $::env(REPORTS_DIR)/eco_${name}_electrical.rpt $block [net_pins $block]]]
-    puts "eco: $name: $pins core pins over their slew or capacitance limit,\
+    puts "eco: $name: $pins core pins over their slew, capacitance or fanout limit,\
         $::eco_timing_misses timing endpoints below zero"
     return [expr {$pins + $::eco_timing_misses}]
 }
