@@ -15,14 +15,15 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (runs R31, R34, R37 and R38) in one flat level, ``norma_asrc``.
+cells (runs R31, R34, R37, R38 and R44) in one flat level, ``norma_asrc``.
 Function, ports and registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
 
 The design is not signed off. Section 10 lists what is open. The figures
-are those of run R38, which is release 1.1, one ``make signoff`` from an
-empty build folder at commit 527c724.
+are those of run R44, which is release 1.2: one ``make signoff`` from an
+empty build folder at commit 89c189b, whose sign-off step was run again at
+commit 24b4a8c with every stage unchanged (section 10).
 
 2 Pads and supplies
 ===================
@@ -57,7 +58,7 @@ one core VDD and one core VSS pad. The pads of each side are listed below.
 The centre of every pad cell is listed in the pinout (Norma-ASRC pinout,
 section 4). The script that writes it (``make pinout``) gave the same
 file, byte for byte, from the floorplan and from the final database of run
-R38.
+R38, and from the final database of run R44.
 
 2.2 Pad cells
 -------------
@@ -100,9 +101,9 @@ Liberty views give the voltages.
 The core ring and the grid straps are on TopMetal1 and TopMetal2. The
 specification's static drop limit, 1.6% of 1.20 V at full load (19.2 mV on
 each rail), is spent on the die from the supply pads inward, so any package
-and board drop adds to it. On run R38 the sign-off IR check read 0.42% at
-its workload (34.6 mW), and the own check at 1.25 times full load (63.8 mW)
-read 0.80% on VDD and 0.64% on VSS. The
+and board drop adds to it. On run R44 the sign-off IR check read 0.58% at
+its workload (34.9 mW), and the own check at 1.25 times full load (64.6 mW)
+read 1.12% on VDD and 0.63% on VSS. The
 specification gives no order or ramp for the two supplies.
 
 3 Clocks and board timing
@@ -328,9 +329,9 @@ The bits of BIST_RESULT are assigned to the macros as listed below.
    13    output buffer
    ===== ======================================
 
-The BIST run on the final netlist of run R38 passed on all 14 macros, and
+The BIST run on the final netlist of run R44 passed on all 14 macros, and
 a fault planted in coefficient bank 2 or elastic buffer 5 failed that macro
-alone (BIST_RESULT 0x0400 and 0x0020).
+alone (BIST_RESULT 0x0400 and 0x0020), as on run R38.
 
 7 Scan
 ======
@@ -367,29 +368,30 @@ cycle.
 
 The chains are stitched by location after global placement, and their
 order therefore belongs to one layout. The flow writes the order of every chain to
-``scan_chains.json`` in its results folder. The chains of run R38 are listed
+``scan_chains.json`` in its results folder. The chains of run R44 are listed
 below.
 
-.. table:: Scan chains, run R38
+.. table:: Scan chains, run R44
 
    ===== ============ ===================== ================= ===== ======= =============================================
    Chain Clock        Scan input (pad)      Scan output (pad) Flops Lockups Units
    ===== ============ ===================== ================= ===== ======= =============================================
-   0     ``core_clk`` ``pkt_data[0]`` (58)  ``lock[0]`` (5)   1,459 0       ``pp_engine``
-   1     ``core_clk`` ``pkt_data[1]`` (59)  ``lock[1]`` (6)   1,458 0       ``pp_engine``
-   2     ``core_clk`` ``pkt_data[2]`` (60)  ``lock[2]`` (7)   1,459 1       ``clk_recovery``, ``pp_engine``
-   3     ``core_clk`` ``pkt_data[3]`` (61)  ``lock[3]`` (8)   1,459 1       ``clk_recovery``, ``eb_writer``
-   4     ``core_clk`` ``pkt_data[4]`` (63)  ``lock[4]`` (10)  1,458 3       ``eb_writer``, ``pp_engine``, ``mbist``,
+   0     ``core_clk`` ``pkt_data[0]`` (58)  ``lock[0]`` (5)   1,462 0       ``pp_engine``
+   1     ``core_clk`` ``pkt_data[1]`` (59)  ``lock[1]`` (6)   1,461 0       ``pp_engine``
+   2     ``core_clk`` ``pkt_data[2]`` (60)  ``lock[2]`` (7)   1,462 1       ``clk_recovery``, ``pp_engine``
+   3     ``core_clk`` ``pkt_data[3]`` (61)  ``lock[3]`` (8)   1,461 1       ``clk_recovery``, ``eb_writer``
+   4     ``core_clk`` ``pkt_data[4]`` (63)  ``lock[4]`` (10)  1,462 3       ``eb_writer``, ``pp_engine``, ``mbist``,
                                                                             FIFO and output buffer wrappers,
                                                                             ``spi_target``
-   5     ``core_clk`` ``pkt_data[5]`` (64)  ``lock[5]`` (11)  1,459 3       ``asrc_regs``, ``spi_target``, ingress FIFO,
-                                                                            ``media_time``, ``asrc_clocking``
-   6     ``pkt_clk``  ``pkt_data[6]`` (65)  ``lock[6]`` (12)  295   1       ``pkt_rx``, ingress FIFO
-   7     ``tdm_bclk`` ``pkt_data[7]`` (66)  ``lock[7]`` (13)  302   1       ``tdm_tx``, output buffer
+   5     ``core_clk`` ``pkt_data[5]`` (64)  ``lock[5]`` (11)  1,461 3       ``asrc_regs``, ``spi_target``, ingress FIFO,
+                                                                            ``media_time``, ``asrc_clocking``,
+                                                                            the core's realign synchronizer
+   6     ``pkt_clk``  ``pkt_data[6]`` (65)  ``lock[6]`` (12)  296   1       ``pkt_rx``, ingress FIFO, ``asrc_clocking``
+   7     ``tdm_bclk`` ``pkt_data[7]`` (66)  ``lock[7]`` (13)  302   1       ``tdm_tx``, output buffer, ``asrc_clocking``
    ===== ============ ===================== ================= ===== ======= =============================================
 
-The 8 chains hold 9,349 flops and 10 lockup latches. The shift check of
-run R38 (``make scan-chains``) shifted a pattern through every chain on the
+The 8 chains hold 9,367 flops and 10 lockup latches. The shift check of
+run R44 (``make scan-chains``) shifted a pattern through every chain on the
 final netlist and measured exactly these lengths.
 The SRAM macros are in no chain and are tested by the BIST alone.
 
@@ -419,7 +421,7 @@ placement blockage and a routing blockage on Metal1 to Metal5 over the whole
 square, and the floorplan check fails on any cell inside the unrounded
 square of one fifth of the core side (467.6 um), which the blockages
 cover. In the GDS of
-run R38 the only drawn shapes inside the keep-out, boundary layers aside,
+runs R38 and R44 the only drawn shapes inside the keep-out, boundary layers aside,
 are the VDD and VSS straps of the core grid on TopMetal1 and TopMetal2 and
 the TopVia2 cuts between them. It also carries dummy metal fill, Activ fill
 and GatPoly fill inside it, because the fill steps do not leave it out. The four pads beside it on the north side (14 to 17) and on the east
@@ -446,16 +448,18 @@ come with them.
 10 Open items
 =============
 
-The design is not signed off. Release 1.1 is run R38, one
-``make signoff`` from an empty build folder at commit 527c724
-(Norma-ASRC flow runs, section 2.39), which rebuilt the databases of run
-R37 (section 2.38) and passed R37's record. Setup (+0.286 ns) and hold
-(+0.041 ns) in every mode and corner, every electrical item, antenna, DRC,
-LVS, every clock item, IR drop and power pass on R38, as on R37. Its
-verdict is SIGNOFF OPEN on the one item below, which the file
-signoff/pending carries too.
+The design is not signed off. Release 1.2 is run R44, one
+``make signoff`` from an empty build folder at commit 89c189b (Norma-ASRC
+flow runs, section 2.49). Its first sign-off step failed only on a row of
+the pending list under which nothing failed any more; commit 24b4a8c
+removed the row, and ``make signoff`` at 24b4a8c in the same checkout
+found every stage unchanged and ran the sign-off step again. Setup
+(+0.211 ns) and hold (+0.0098 ns) in every mode and corner, every
+electrical item with fanout, antenna, DRC, LVS, every clock item, IR drop
+and power pass on R44. Its verdict is SIGNOFF OPEN on the one item below,
+which the file signoff/pending carries too.
 
-.. table:: Open items, run R38
+.. table:: Open items, run R44
 
    ============ ==========================================================================================
    Item         Figure and cause
@@ -464,11 +468,3 @@ signoff/pending carries too.
                 and has no setting to exempt a pad, so it is listed as a fault of the command.
                 ``make top-layer`` finds no signal shape above Metal5 outside the pad cells and bond pads
    ============ ==========================================================================================
-
-The figures of these notes are release 1.1's. Main carries the changes for
-release 1.2 (chip specification, sections 11.1, 14.1 and 15.1), whose run
-R42 from an empty build folder at commit 077e8c4 passed every item but one
-more: sign-off's fanout item found one driver over its limit (26 loads
-against 8, ``wire4060/X`` on the BIST data pins of elastic buffer 3), so
-release 1.2 is not named yet (Norma-ASRC flow runs, sections 2.47 and
-2.48).

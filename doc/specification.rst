@@ -891,8 +891,8 @@ sources are listed below.
 
 With 904,002 um2 of cells the rounded core gives 52.97%. The cells at the
 freeze (982,398 um2, run R14) give 54.4%, those of run R38 (985,622 um2)
-54.46%, and those of run R42 (987,696 um2, commit 077e8c4) 54.499%, 66 um2
-inside the floorplan check's 1.5 points.
+54.46%, and those of runs R42 and R44 (987,696 um2, commits 077e8c4 and
+89c189b) 54.499%, 66 um2 inside the floorplan check's 1.5 points.
 
 15.1 Decap
 ----------

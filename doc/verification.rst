@@ -241,8 +241,9 @@ with the results shown at commit 08a7edb:
 The runs of the sign-off configuration are listed below. Each is selected by
 ``+test=RUN``, and sign-off adds ``+period_ns`` last. Sign-off allows at most
 12 runs and 40 s of simulation for all of them together. The twelve runs took
-14.8 s of simulation in the bench check of run R42 (commit 077e8c4), and
-the packets run, the longest, took 4.8 s at commit 4b04ab7.
+14.8 s of simulation in the bench check of run R42 (commit 077e8c4) and
+19.3 s in that of run R44 (commit 24b4a8c, which shared the machine with
+the views), and the packets run, the longest, took 4.8 s at commit 4b04ab7.
 
 .. table:: Bench runs
 
@@ -514,7 +515,8 @@ synthesized netlist and final database, 24 of 24 items in 301 s. There the
 resets run took 1.7 to 2.6 s on the synthesized netlist and 10.6 to 14.1 s on
 the final one, from three random starts and from all ones. With part 6,
 the same check of run R42 (commit 077e8c4) passed 24 of 24 items in 459 s
-on R42's synthesized netlist and final database.
+on R42's synthesized netlist and final database, and that of run R44
+(commit 24b4a8c) in 523 s on R44's.
 
 The following is not covered, or covered weakly:
 

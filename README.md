@@ -11,7 +11,7 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R42's final database
+The picture was drawn by `make layout-image` from run R44's final database
 (`6_final.odb` of the variant `base`). Standard cells are coloured by their
 unit under `u_core`, and fill, decap and antenna cells are hidden.
 Synthesis flattened the core, so a cell without a hierarchical name takes
@@ -25,9 +25,9 @@ the tree, with the gates still under the pad.
 
 ## State of the design
 
-The design is not signed off. The last release is 1.1 (commit 527c724,
-run R38, SIGNOFF OPEN on the `tool:` row of the top layer alone). Main
-holds the changes for release 1.2, which are not yet released:
+The design is not signed off. The last release is 1.2 (commit 24b4a8c,
+run R44, SIGNOFF OPEN on the `tool:` row of the top layer alone, as
+release 1.1). Against release 1.1 (commit 527c724, run R38) it holds:
 
 - four RTL mends after the freeze, each with a bench test that fails on
   release 1.1 (chip specification, section 14.1, and Norma-ASRC
@@ -44,96 +44,89 @@ holds the changes for release 1.2, which are not yet released:
   A_BIST_CLK and B_BIST_CLK (`make macro-libs`, chip specification,
   section 11.1), which the flow, sign-off and the views read;
 - 1 nF of the kit's decap cells in the free rows ahead of detailed routing
-  (chip specification, section 15.1), with fill cells alone after routing.
+  (chip specification, section 15.1), with fill cells alone after routing;
+- the ECO's repair rounds count a driver over its fanout limit, antenna
+  diodes aside, as a miss and split its loads into groups of at most the
+  limit behind buffers at the groups' centres (commit 89c189b). Run R42,
+  without it, left `wire4060/X` driving 26 BIST data pins of elastic
+  buffer 3 (at most 8).
 
-Run R42 is `make signoff NUM_CORES=14` in a clean clone of commit 077e8c4
-with an empty build folder (19:57 on 27 December to 00:51 on 28 December),
-restarted once as its sign-off step began with `SIGNOFF_ARGS=--record`,
-since the mends, the decap and three new exceptions move the recorded
-figures by more than the record item's 2% (Norma-ASRC flow runs, section
-2.47). Its verdict:
+Run R44 is `make signoff NUM_CORES=14` in a clean clone of commit 89c189b
+with an empty build folder (01:29 to 06:13 on 28 December; its sign-off
+step ran from 04:28 to 05:44). Its first sign-off step failed only because the pending
+list still held the fanout row, under which nothing failed any more.
+Commit 24b4a8c removed the row, and `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` in the same checkout, brought to 24b4a8c, found
+every stage unchanged and ran the sign-off step and the own checks. The
+record was renewed because the new layout moves the recorded setup and
+hold slack by more than the record item's 2% (Norma-ASRC flow runs,
+section 2.49). Its verdict:
 
-    SIGNOFF FAIL norma_asrc (not signed off): 26 passed; failed: electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN norma_asrc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-`electrical` failed on one pin in every mode and corner, `wire4060/X`
-driving 26 BIST data pins of elastic buffer 3 (at most 8). The net came out
-of placement so, and the ECO's rounds do not count fanout, because OpenROAD
-counts antenna diodes as fanout. Run R43 tried a fanout step after the ECO
-on R42's routed database (commit fd1e97b): it split the net, but its full
-reroute broke hold (-0.035 ns) and seven capacitance limits with no repair
-after it, so it was stopped and taken out of the flow (section 2.48). The
-miss stands in `signoff/pending` with R42's figure, and release 1.2 is not
-named: the fanout repair belongs in the ECO's rounds, which needs the
-finish stage and the sign-off run again.
-
-The figures below are R42's. Main's flow inputs are those of commit 077e8c4,
-and the later commits change documents, run records, `runs/signoff.csv`
-(R42's record), the pending list, the layout picture, a probe, a comment
-of the views script and the bench, which no stage reads: commit 92b5541 adds a part to the packets run
-that catches a mutant of the writer's frame-start snapshot, and CI's draw
-at commit 3b5c12b then caught 15 of 20 mutants in control logic.
+No run started and ended at 24b4a8c, and no `make signoff` from an empty
+build folder at 24b4a8c or later was run. The flow inputs of 24b4a8c are
+those of 89c189b, and the commits after 24b4a8c change documents, run
+records, `runs/signoff.csv` (R44's record) and the layout picture, which
+no stage reads.
 
 ## Targets and results
 
-Each target is listed below against run R42, from its sign-off run and its
-own checks. Power is taken at the typical corner with sign-off's extracted
-SPEF. Release 1.1's figures (run R38) are in Norma-ASRC flow runs, section
-2.39, and earlier runs' in the sections that it names.
+Each target is listed below against run R44 (release 1.2), from its
+sign-off run and its own checks. Power is taken at the typical corner with
+sign-off's extracted SPEF. Release 1.1's figures (run R38) are in
+Norma-ASRC flow runs, section 2.39, and R42's in section 2.47.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R42 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R42 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R42 | met |
-| Cells | at most 60,000 | 41,245, buffers and ties aside | sign-off `size`, R42 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 70.0% (75.0% at commit 92b5541, CI) | sign-off `mutants`, R42 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R42 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R42 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R42 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.499% (987,696 um2 of cells) | `check-floorplan-final`, R42 | met |
-| Setup, every mode, slow corner | at least 0 | +0.313 ns | sign-off `slack`, R42 | met |
-| Hold, every mode and corner | at least 0 | +0.016 ns (shift, fast corner) | sign-off `slack`, R42 | met |
-| Slew and capacitance | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R42 | met |
-| Fanout | at most 8 | one pin at 26 (`wire4060/X`) in every mode and corner | sign-off `electrical`, R42 | not met, in `signoff/pending` |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.236 ns; 0.923 ns | sign-off `clocks`, R42 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,377 pins over, worst 98 ps | sign-off `clocks`, R42 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.58% at 34.9 mW | sign-off `ir`, R42 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 1.12%, VSS 0.63% at 64.6 mW | `make ir-drop`, R42 | met |
-| Idle cell power | at most 15% of full load | 10.1% of 46.1 mW | `make power`, R42 | met |
-| Partial cell power | at most 40% of full load | 36.2% | `make power`, R42 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R42 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,078 of 9,367 flops) | `make check-gating-final`, R42 | met |
-| Scan shift | every chain its length | 9,367 flops in 8 chains of 296 to 1,462 | `make scan-chains`, R42 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R42 | met |
-| Memory BIST on the final netlist | every macro passes | 14 of 14, BIST_RESULT 0x0000 (no planted fault was run on R42) | `make bist-netlist`, R42 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | sign-off's `top_layer` row open (`tool:`), 40 port pins on their bond pads ; the own check finds no signal shape above Metal5 outside the pads | sign-off `routing`, `make top-layer`, R42 | met by the own check |
-| Antenna | clean | no net over its ratio | sign-off `antenna`, R42 | met |
-| LVS | clean | 26 of 26, with the 29,755 decap cells | sign-off `lvs`, R42 | met |
-| DRC | clean, no waiver | passed, with density | sign-off `drc`, R42 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R44 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R44 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R44 | met |
+| Cells | at most 60,000 | 41,245, buffers and ties aside | sign-off `size`, R44 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R44 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R44 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R44 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R44 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.499% (987,696 um2 of cells) | `check-floorplan-final`, R44 | met |
+| Setup, every mode, slow corner | at least 0 | +0.211 ns | sign-off `slack`, R44 | met |
+| Hold, every mode and corner | at least 0 | +0.010 ns (func and shift, fast corner) | sign-off `slack`, R44 | met |
+| Slew and capacitance | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R44 | met |
+| Fanout | at most 8 | largest 8 | sign-off `electrical`, R44 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.231 ns; 0.929 ns | sign-off `clocks`, R44 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,377 pins over, worst 93 ps | sign-off `clocks`, R44 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.58% at 34.9 mW | sign-off `ir`, R44 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 1.12%, VSS 0.63% at 64.6 mW | `make ir-drop`, R44 | met |
+| Idle cell power | at most 15% of full load | 10.1% of 46.1 mW | `make power`, R44 | met |
+| Partial cell power | at most 40% of full load | 36.2% | `make power`, R44 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R44 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,078 of 9,367 flops) | `make check-gating-final`, R44 | met |
+| Scan shift | every chain its length | 9,367 flops in 8 chains of 296 to 1,462 | `make scan-chains`, R44 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R44 | met |
+| Memory BIST on the final netlist | every macro passes | 14 of 14, BIST_RESULT 0x0000; a planted fault in `g_ebuf[5]` or `g_coef[2]` failed that macro alone | `make bist-netlist`, R44 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | sign-off's `top_layer` row open (`tool:`), 40 port pins on their bond pads; the own check finds no signal shape above Metal5 outside the pads | sign-off `routing`, `make top-layer`, R44 | met by the own check |
+| Antenna | clean | no net over its ratio | sign-off `antenna`, R44 | met |
+| LVS | clean | 26 of 26, with the 29,755 decap cells | sign-off `lvs`, R44 | met |
+| DRC | clean, no waiver | passed, with density | sign-off `drc`, R44 | met |
 
 ## What is closed and what is open
 
-Closed on R42's sign-off run: setup and hold in every mode and corner,
-with the BIST reads timed from their BIST clock pins; slew and capacitance;
-antenna; DRC with the density windows and LVS, both with the decap; every
-clock item; the RTL match and equivalence; the constrained, crossings and
-exceptions items; IR drop and power; the bench, gate-level bench, coverage
-and mutants with the four mends. The own checks on its final database
-read "9 passed, 1 failed", the failure being the sign-off step's FAIL
-verdict.
+Closed on R44's sign-off run: setup and hold in every mode and corner,
+with the BIST reads timed from their BIST clock pins; slew, capacitance
+and fanout; antenna; DRC with the density windows and LVS, both with the
+decap; every clock item; the RTL match and equivalence; the constrained,
+crossings and exceptions items; IR drop and power; the bench, gate-level
+bench, coverage and mutants with the four mends; the lock. `make signoff`
+ended with "10 passed, 0 failed": the sign-off step, whose OPEN verdict
+exits 0 but is no sign-off, and the nine own checks on the final database.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- `electrical`, fanout, one pin in every mode and corner (R42:
-  `wire4060/X`, 26 loads against 8). A step after the ECO split it in run
-  R43, whose full reroute then broke hold and capacitance limits; the
-  repair has to go into the ECO's rounds, which was not run.
 - `top_layer`, the command's count of the 40 signal ports on their bond
   pads (TopMetal2) as nets above Metal5. `[routing]` has no setting to
   exempt a bond pad, so the row is a `tool:` row, and the own check
   `make top-layer` stands in for it (no signal shape above Metal5 outside
   the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
-  R37, R38, R41 and R42 and on R37's, R38's and R41's final databases
+  R37, R38, R41, R42 and R44 and on R37's, R38's and R41's final databases
   alone. While it stands, the verdict is at best SIGNOFF OPEN and the
   design is not signed off.
 
@@ -148,9 +141,9 @@ Weaknesses found in the runs and probes, beside the open rows:
 - the drop that the decap holds under a load step was not simulated, and
   the decap cells' capacitance is taken at the typical models alone;
 - the mutant draw at 077e8c4 caught 14 of 20 in control logic, exactly the
-  bar; commit 92b5541 adds a test that catches mutant 98, and CI's draw at
-  3b5c12b caught 15 of 20. The survivors are explained in Norma-ASRC
-  verification, section 7;
+  bar; commit 92b5541 adds a test that catches mutant 98, and the draws of
+  CI at 3b5c12b and 89c189b and of R44 caught 15 of 20, one over the bar.
+  The survivors are explained in Norma-ASRC verification, section 7;
 - the sequence check records a number 65 or more behind as a new session,
   so after a packet of the running session delayed past the misorder
   window, a duplicate that arrives before the session's next packet is
@@ -167,8 +160,8 @@ Weaknesses found in the runs and probes, beside the open rows:
   a script that approximates the writer and the engine's window with the
   model's loop functions, not on the full model or the bench;
 - the static drop at 1.25 times full load rose from release 1.1's 0.80%
-  to 1.12% on VDD in R42, within the 2%, and its cause was not looked
-  into; no planted BIST fault was run on R42's netlist;
+  to 1.12% on VDD in R42 (1.12% in R44), within the 2%, and its cause
+  was not looked into;
 - the engine's lane clocks arrive late against the writer's registers: in
   R30 the lane clock of `u_pp_engine.a_sample_ok` arrived at 6.36 ns at
   the slow corner, and its path into `u_eb_writer.wr_addr[1]` carried the
@@ -212,10 +205,17 @@ Weaknesses found in the runs and probes, beside the open rows:
   fixed. `hold_delay_cells` stands in for it there (R37), and its threshold
   of 0.01 ns is the only margin between the ECO's extraction and sign-off,
   which read R36's miss within 1 ps of each other;
-- R42's worst hold is +0.016 ns at the fast corner (release 1.1: +0.041
-  ns), under the ECO's 0.05 ns repair margin: its last hold repair reached
-  the margin on the estimate, and the routes after it took it back (the
-  ECO's own extraction read +0.016 ns too);
+- R44's worst hold is +0.0098 ns at the fast corner (R42: +0.016 ns,
+  release 1.1: +0.041 ns), under the ECO's 0.05 ns repair margin: its last
+  hold repair reached the margin on the estimate, and the routes after it
+  took it back (the ECO's own extraction read +0.010 ns too);
+- the ECO's fanout split orders a net's loads along the longer side of
+  their bounding box and cuts them into equal groups, which suits a row of
+  macro pins (R44's one split net) but may give loose groups on a net
+  whose loads spread in both directions; no such net has come up;
+- release 1.2's verdict comes from a sign-off step at 24b4a8c on stages
+  built at 89c189b with the same flow inputs; no `make signoff` from an
+  empty build folder was run at 24b4a8c;
 - `make channel-report` stops with FLW-0980 after its tables on a
   database without pre-route macro-pin diodes, which the flow no longer
   places, so on R38 its diode section did not run (Norma-ASRC macro
@@ -228,13 +228,14 @@ Weaknesses found in the runs and probes, beside the open rows:
 
 Releases are named by their commit, and the repository carries no tags.
 Each row names the run whose database the release holds and the verdict of
-its sign-off run. Neither release is signed off, since only SIGNOFF PASS
+its sign-off run. No release is signed off, since only SIGNOFF PASS
 is.
 
 | Release | Commit | Run | Verdict | Open rows in `signoff/pending` |
 |---|---|---|---|---|
 | 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
 | 1.1 | 527c724 | R38 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
+| 1.2 | 24b4a8c | R44 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
 
 Release 1.0's figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
@@ -250,7 +251,10 @@ at the commit named here: `eco_diode_trace.diff` and `eco_diode_free.diff`
 patch the ECO script of commit 0f175a0 (runs R39 and R40), and
 `incremental_wires.tcl` (commit 282abbe) and `keepout_shapes.py` (commit
 9b5458b) read release 1.1's databases (Norma-ASRC flow runs, sections 2.40
-to 2.44).
+to 2.44), and `eco_fanout.tcl` (commit fd1e97b) is the fanout step that run
+R43 ran after the ECO on R42's routed database (section 2.48), which the
+fanout repair inside the ECO's rounds replaces. `keepout_shapes.py` also
+read R44's GDS (section 2.49).
 
 Release 1.1 was first named at commit ca4511f with run R37, whose checkout
 was brought from a222f5d to ca4511f (the pending list alone) after its ECO
@@ -278,9 +282,10 @@ the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and `make check-docs` (every
 reStructuredText document under `doc/` and `runs/` parses with docutils
 without a warning), and prints the count of passed and failed steps. From a
-clean clone of commit ef79872 under `env -i` (no environment, no HOME) with
-`NUM_CORES=4` it passed 5 of 5 steps in 18 minutes, and at commit 3b5c12b
-with `NUM_CORES=2` in 21 minutes, beside run R42.
+clean clone of commit 89c189b under `env -i` (no environment, no HOME) with
+`NUM_CORES=1` it passed 5 of 5 steps in 40 minutes at the lowest priority,
+beside run R44's first stages, and at commit ef79872 with `NUM_CORES=4`
+in 18 minutes.
 Earlier CI runs are listed in Norma-ASRC flow runs, section 4.
 
 Other targets:
@@ -291,7 +296,7 @@ Other targets:
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching |
 | `make cts`, `make grt`, `make route` | clock trees, global route, decap, detailed route and fill cells |
 | `make macro-libs` | the run-time copy of the SRAM Liberty with the read arcs from the BIST clock pins, in `build/kit` |
-| `make finish` | the ECO on the routed database (extraction, repair, reroute and gate diodes), the fanout step, the final report and the streamed GDS (`6_final.gds`) |
+| `make finish` | the ECO on the routed database (extraction, repair with the fanout split, reroute and gate diodes), the final report and the streamed GDS (`6_final.gds`) |
 | `make final` | the GDS with seal ring, metal fill and Activ fill (`7_final.gds`) |
 | `make signoff` | every stage whose inputs changed, then `signoff` and the project's own checks |
 | `make own-checks` | the project's own checks on the final results: `check-gating-final`, `check-floorplan-final`, `power`, `ir-drop`, `sram-enables`, `xcheck`, `bist-netlist`, `scan-chains`, `top-layer` |
