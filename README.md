@@ -282,10 +282,10 @@ the flow through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database, and `make check-docs` (every
 reStructuredText document under `doc/` and `runs/` parses with docutils
 without a warning), and prints the count of passed and failed steps. From a
-clean clone of commit 89c189b under `env -i` (no environment, no HOME) with
-`NUM_CORES=1` it passed 5 of 5 steps in 40 minutes at the lowest priority,
-beside run R44's first stages, and at commit ef79872 with `NUM_CORES=4`
-in 18 minutes.
+clean clone of commit 4d9cba7 under `env -i` (no environment, no HOME) with
+`NUM_CORES=8` it passed 5 of 5 steps in 19 minutes, and at commit 89c189b
+with `NUM_CORES=1` in 40 minutes at the lowest priority, beside run R44's
+first stages.
 Earlier CI runs are listed in Norma-ASRC flow runs, section 4.
 
 Other targets:
