@@ -160,8 +160,8 @@ Weaknesses found in the runs and probes, beside the open rows:
   a script that approximates the writer and the engine's window with the
   model's loop functions, not on the full model or the bench;
 - the static drop at 1.25 times full load rose from release 1.1's 0.80%
-  to 1.12% on VDD in R42 (1.12% in R44), within the 2%, and its cause
-  was not looked into;
+  to 1.12% on VDD in R42 and stays at 1.12% in R44, within the 2%; its
+  cause was not looked into;
 - the engine's lane clocks arrive late against the writer's registers: in
   R30 the lane clock of `u_pp_engine.a_sample_ok` arrived at 6.36 ns at
   the slow corner, and its path into `u_eb_writer.wr_addr[1]` carried the
