@@ -99,17 +99,33 @@ arrival jitter tolerated at the reset value of LOOP_CTRL.
    Packet time  N (samples)  Set point D       Arrival jitter tolerated
    ============ ============ ================= ========================
    125 us       6            32                +-12 samples (250 us)
-   250 us       12           38                +-12 samples (250 us)
-   333 us       16           40                +-11 samples (229 us)
-   1 ms         48           56                +-3 samples (62.5 us)
+   250 us       12           38                +-11 samples (229 us)
+   333 us       16           40                +-10 samples (208 us)
+   1 ms         48           56                +-2 samples (41.7 us)
    ============ ============ ================= ========================
 
-The jitter figure is the largest deviation of a packet's arrival from its
-mean. It is (M - 2) / 2 samples, where M is the buffer's margin, the smaller
-of D - N and 64 - D. A start places the read position by the arrival of one
-packet and up to 2 samples behind its set point (chip specification, section
-7.1), and at the reset LOOP_CTRL the loop moves it back only slowly, so the
-position needs the rest of the margin.
+The jitter figure is the largest deviation of a packet's arrival (its first
+byte) from its mean, for packets whose 13th byte and commit lie within one
+sample (20.8 us) of each other: a packet of 8 channels sent at the full byte
+rate takes at most 11.7 us. It is min(64 - D - 4, D - N - 2) / 2 samples.
+
+A start sets the read position from the commit of one packet: from the
+second frame start after the commit, it stands D samples behind that
+packet's last index (chip specification, section 7.1). The position then
+trails the packet's arrival by up to 2 samples, and by up to 3 where R is
+below 1.0, which a reseat keeps. The window rule of a later packet is
+decided at its header, before the rest of it arrives (chip specification,
+section 6.1), so the start packet's time from its 13th byte to its commit
+counts as well, up to one sample. At the reset LOOP_CTRL the loop moves the
+position back only slowly, so a packet early by j after a start late by j
+passes the window rule only where 2j <= 64 - D - 4: 3 samples for the
+start's trail and 1 for the packet's own time.
+
+A packet late by j after packets early by j commits before the read
+position passes the newest sample only where 2j <= D - N once the loop has
+settled, and a start leaves 2 samples more. The figure keeps 2 samples of
+that margin for the loop's error, which the lock allows up to 2 samples
+(chip specification, section 7.2).
 
 2.4 Flow control
 ----------------

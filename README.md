@@ -157,8 +157,13 @@ Weaknesses found in the runs and probes, beside the open rows:
   window. A disable and enable again within one packet is not covered
   either;
 - the jitter figures of the interface specification (section 2.3) rest on
-  a script that approximates the writer and the engine's window with the
-  model's loop functions, not on the full model or the bench;
+  the probe `runs/probes/arrival_jitter.py` on the behavioural model, not
+  on the RTL or the bench. The generator's placement rules keep the probe's
+  headers and commits off the cycles next to a frame start, so it does not
+  reach every phase where a figure is closest to its limit (at 333 us it
+  found no drop at +-10.5 samples, half a sample over the figure, where the
+  derivation allows one), and it tries one pattern of arrivals a mode
+  (Norma-ASRC flow runs, section 2.50);
 - the static drop at 1.25 times full load rose from release 1.1's 0.80%
   to 1.12% on VDD in R42 and stays at 1.12% in R44, within the 2%; its
   cause was not looked into;
@@ -254,7 +259,9 @@ patch the ECO script of commit 0f175a0 (runs R39 and R40), and
 to 2.44), and `eco_fanout.tcl` (commit fd1e97b) is the fanout step that run
 R43 ran after the ECO on R42's routed database (section 2.48), which the
 fanout repair inside the ECO's rounds replaces. `keepout_shapes.py` also
-read R44's GDS (section 2.49).
+read R44's GDS (section 2.49). `arrival_jitter.py` (commit 89adac1) runs
+the behavioural model on the packet times of the interface specification
+(section 2.3), and `arrival_jitter.txt` is its output (section 2.50).
 
 Release 1.1 was first named at commit ca4511f with run R37, whose checkout
 was brought from a222f5d to ca4511f (the pending list alone) after its ECO
