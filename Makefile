@@ -135,7 +135,7 @@ $(FINAL_GDS):
 # Rebuilds every stage whose inputs changed, from an empty build folder
 # too, and runs the sign-off command and the project's own checks. Each
 # entry of OWN_CHECKS is a make target that fails on a miss.
-OWN_CHECKS ?= check-gating-final check-floorplan-final power ir-drop sram-enables xcheck bist-netlist scan-chains top-layer
+OWN_CHECKS ?= check-gating-final check-floorplan-final power ir-drop sram-enables xcheck bist-netlist scan-chains top-layer antenna-gds
 
 .PHONY: signoff signoff-run check-gating-final check-floorplan-final
 
@@ -361,6 +361,29 @@ scan-chains:
 top-layer:
 	openroad -python -no_splash -threads 1 scripts/top_layer.py --odb $(FINAL_ODB) \
 		--limits signoff/norma_asrc.limits.toml
+
+# Antenna ratios of the sealed and filled GDS with the macros' own metal and
+# gates, a diode or driver counted only from the layer that joins it
+# (scripts/antenna_gds.py gives the reason). Sign-off's antenna item reads
+# the routed database, which sees a macro only through its LEF. A report is
+# reused while the GDS and the deck copy are unchanged, so the check can
+# run beside the sign-off step first. antenna-gds-cases runs it on planted
+# cases (scripts/antenna_cases.py), where it must fail three of five.
+PYTHON_EXE  ?= python3
+ANTENNA_GDS ?= $(FINAL_GDS)
+ANTENNA_DIR ?= $(OWN_DIR)/antenna
+
+.PHONY: antenna-gds antenna-gds-cases
+
+antenna-gds:
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top norma_asrc \
+		--work $(ANTENNA_DIR) --threads $(NUM_CORES)
+
+antenna-gds-cases:
+	mkdir -p build/antenna_cases
+	$(PYTHON_EXE) scripts/antenna_cases.py build/antenna_cases/cases.gds
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds build/antenna_cases/cases.gds --top cases \
+		--work build/antenna_cases --threads 1
 
 # The project's own checks alone, on the final results
 own-checks:

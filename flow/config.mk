@@ -161,13 +161,20 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 # ============================================================================
 # Global route
 # ============================================================================
-# Layer capacities are set in this hook. No antenna cell goes beside the
-# macro pins ahead of routing any more: run R15 had 4,874 of them, which
-# doubled the loads of the write mask nets and brought 1,136 slew and 208
-# fanout misses at global route (1,136 and 208 against 177 and 13 without
-# them, trial T2 of runs/runs.rst), while the routed antenna check of R23
-# needed 31 (runs/channels.rst). The flow's antenna repair at global route
-# and the ECO's gate diodes place those that the routes need.
+# Layer capacities are set in this hook, and an sg13g2_antennanp is placed
+# beside every macro input and every gate that a macro output drives
+# (antenna_macro_N), because check_antennas sees a macro only through its
+# LEF and the wire inside an SRAM takes up to 41% of the ratio: a layout of
+# commit 8fe6668 that check_antennas passed broke the ratio in the GDS on
+# three address nets of the coefficient banks (229, 225 and 223 against 200
+# on Metal3), and a new route moves such faults to other nets. The hook
+# then repairs the nets that the diodes load, since OpenSTA counts each
+# diode as fanout and the write mask and BIST data nets go over their slew
+# limit. Run R15 had such diodes with repair at global route, which read
+# 1,136 slew and 208 fanout misses with them against 177 and 13 without
+# (trial T2 of runs/runs.rst); that repair is off now. The flow's antenna
+# repair at global route and the ECO's gate diodes add those that the
+# routes still need.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 
 # Thirty rounds left 11 overflows at the south-east corner of the west comb
