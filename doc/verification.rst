@@ -825,10 +825,12 @@ enables only with an access, the four-state reset behaviour of the outputs,
 the memory BIST on the final netlist, the scan shift through every chain,
 and the starting utilization with the other floorplan targets. A ninth
 script stands in for the routing check's ``top_layer`` item, which counts
-the ports on their bond pads as signal nets above Metal5. Each script is a
-make target and an entry of the Makefile's OWN_CHECKS. It reads the final
+the ports on their bond pads as signal nets above Metal5, and a tenth
+measures the antenna ratios of the sealed GDS with the macros' own metal
+and gates, which the antenna check's database does not hold. Each script is
+a make target and an entry of the Makefile's OWN_CHECKS. It reads the final
 netlist or database by default, prints the figures it judged, and exits
-non-zero on a fail. The seven scripts under scripts/ end with one verdict
+non-zero on a fail. The eight scripts under scripts/ end with one verdict
 line ``NAME: PASS`` or ``NAME: FAIL`` followed by the figures and the files
 it read, and print FAIL when they cannot run, because an input is missing, a
 tool fails or times out, or a result line cannot be read. The gating and
@@ -859,6 +861,11 @@ placed database, end with ``gated_flops: passed`` or
                                                           length
    top-layer             scripts/top_layer.py             no signal shape above Metal5 outside  FINAL_ODB
                                                           the pad cells and bond pads
+   antenna-gds           scripts/antenna_gds.py           no gate's cumulative metal ratio      ANTENNA_GDS (7_final.gds), ANTENNA_DIR,
+                                                          over 220 with a diode or driver       NUM_CORES (KLayout's threads)
+                                                          counted from the layer that joins
+                                                          it, and no item of another antenna
+                                                          rule
    ===================== ================================ ===================================== ========================================
 
 The defaults are the flow's final results: NETLIST is
@@ -867,7 +874,8 @@ build/flow/results/ihp-sg13g2/norma_asrc/base/6_final.v, FINAL_ODB the
 and SPEF the sign-off command's parasitics for the power corner,
 build/signoff/full/parasitics/typ_1p20V_25C.spef. ``make own-checks`` runs
 every target of OWN_CHECKS and counts the passes, and ``make signoff`` runs
-the sign-off command and then the same nine targets, so it counts ten steps.
+the sign-off command and then the same ten targets, so it counts eleven
+steps.
 Outputs go to build/own/NETLIST_NAME/. ir-drop and sram-enables read the
 last power run on the same netlist and fail without one.
 
@@ -1037,8 +1045,31 @@ sg13g2_IOPad cell or a bond pad, or the check fails. A patch is judged at the
 wire point that it hangs from, because OpenROAD's Python interface does not
 return its offsets. The check fails on a database without routed signal nets.
 
-9.9 Failing inputs
-------------------
+9.9 Antenna ratios of the GDS
+-----------------------------
+
+Sign-off's antenna item runs check_antennas on the routed database, which
+sees a macro only through its LEF. The kit's antenna deck reads the GDS
+with the macros' own metal and gates, but it takes a net with any diode or
+driver over 0.16 um2 as protected on every metal layer, also where only a
+higher metal joins it. The antenna check runs a copy of the kit's deck,
+written into its work folder at run time, in which each layer's ratio is 0
+where a diode or driver over 0.16 um2 is joined to the gate's metal at that
+layer, and every net is judged against the cumulative ratio without a
+protection diode (Ant.b, 200). A gate from 200 to 220 stands and is
+listed, as the sign-off command's closing notes for ihp-sg13g2 allow for
+this copy of the deck; a gate over 220 and any item of another antenna
+rule fail the check. It fails as well when the kit's deck no longer holds
+each changed line exactly once, and when KLayout is missing, fails, runs
+out of its time (3 hours) or writes no readable report. The report is kept
+with the hashes of the GDS and of the deck copy and read again while both
+are unchanged, so the check can run beside the sign-off step. It names a
+gate by its place in the GDS, not by its instance or net.
+``make antenna-gds-cases`` runs it on five planted gates
+(``scripts/antenna_cases.py``).
+
+9.10 Failing inputs
+-------------------
 
 Every script was run once on a bad input and failed, as listed below. The
 bad inputs are made in the build folder and are not kept. The runs of the
@@ -1078,6 +1109,10 @@ gating and floorplan checks are recorded in Norma-ASRC flow runs, sections
                    segment added to net6294 in the core        pad cells and bond pads
    top-layer       the same with one TopVia1 via instead       FAIL, as above, via TopVia1EWNS on TopMetal1
    top-layer       R14's 3_place.odb, not routed               FAIL, no signal net of ... has a wire
+   antenna-gds     the five planted cases of                   FAIL, 6 gates over 220 (worst 415.8) and 0 items
+                   ``make antenna-gds-cases``                  of other rules
+   antenna-gds     a one-line deck in place of the kit's       FAIL, the kit's deck holds 'area(d) > 0.16 ? 1 :
+                                                               0' 0 times, not once
    scan-chains     the hand-made report with one flop taken    FAIL, shift length differs from the report in
                    out of chain 4                              chain 4
    scan-chains     the hand-made netlist with chain 5 cut      FAIL, shift length differs from the report in

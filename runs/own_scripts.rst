@@ -439,3 +439,58 @@ Their supply ports are plain input pins. The abstract's obstruction covers
 the bond pads on TopMetal2 as well, and no router has connected to them.
 The GDS read-back checks its structure only, and the SDC copies were read
 but not timed.
+
+9 Antenna ratios of the GDS
+===========================
+
+Sign-off's antenna item runs check_antennas on the routed database, which
+sees a macro only through its LEF. The kit's antenna deck
+(``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) reads the GDS, the
+macros' own metal and gates included, but takes a net with any diode or
+driver over 0.16 um2 as protected on every metal layer, also where only a
+higher metal joins that diode or driver.
+
+``make antenna-gds`` (``scripts/antenna_gds.py``) runs a run-time copy of
+the kit's deck with three changes, written into the work folder and never
+into the repository: the diode flag is 0 for every net, and each layer's
+ratio is 0 where a diode or driver over 0.16 um2 is joined to the gate's
+metal at that layer and the layer's metal area over the gate area where
+none is. Each net is then judged against the cumulative ratio without a
+protection diode (Ant.b, 200). A gate from 200 to 220 stands and is
+listed, as the sign-off command's closing notes for ihp-sg13g2 allow for
+this copy of the deck; a gate over 220 and every item of another rule is a
+fault. The script fails when the kit's deck no longer holds each changed
+line exactly once, when KLayout is missing, fails, runs out of time or
+writes no report, or when an item of the report can't be read. A report
+is reused while the hashes of the GDS and of the deck copy are unchanged.
+
+``make antenna-gds-cases`` writes five planted cases
+(``scripts/antenna_cases.py``) of sg13g2_inv_1 gates, 40 um apart, from the
+kit's cell GDS, and runs the check on them. The runs below were made on
+29 December with the scripts of commit 6d86e83; the kit's unchanged deck
+was run on the same cases with KLayout alone, outside the make target.
+
+.. table:: Planted antenna cases
+
+   ============ ========================================== ================ ==============
+   Case         Wire on the gate's input                   The check        Kit's deck
+   ============ ========================================== ================ ==============
+   over_m1      Metal1 plate of 100 um2, no diode          415.8, fault     Ant.b, flagged
+   diode_m1     the same plate, a diode joined on Metal1   passed           passed
+   diode_m3     Metal2 plate of 100 um2, a diode joined    415.8 on Metal2, passed
+                only through Metal3                        fault
+   stands_m2    Metal2 plate of 50 um2                     209.1, stands    Ant.b, flagged
+   over_m2      Metal2 plate of 55 um2                     229.8, fault     Ant.b, flagged
+   ============ ========================================== ================ ==============
+
+Each inverter has two gates, so each case gives two rows. The check's
+last line on the cases:
+
+::
+
+   antenna_gds: FAIL 6 gates over 220 (worst 415.8) and 0 items of other rules; cases.gds
+
+It also failed with "the kit's deck holds 'area(d) > 0.16 ? 1 : 0' 0 times,
+not once" when given a one-line deck, and with "no GDS nothere.gds" on a
+missing layout. The check names a gate by its place in the GDS, not by its
+instance or net.
