@@ -163,18 +163,14 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 # ============================================================================
 # Layer capacities are set in this hook, and an sg13g2_antennanp is placed
 # beside every macro input and every gate that a macro output drives
-# (antenna_macro_N), because check_antennas sees a macro only through its
-# LEF and the wire inside an SRAM takes up to 41% of the ratio: a layout of
-# commit 8fe6668 that check_antennas passed broke the ratio in the GDS on
-# three address nets of the coefficient banks (229, 225 and 223 against 200
-# on Metal3), and a new route moves such faults to other nets. The hook
-# then repairs the nets that the diodes load, since OpenSTA counts each
-# diode as fanout and the write mask and BIST data nets go over their slew
-# limit. Run R15 had such diodes with repair at global route, which read
-# 1,136 slew and 208 fanout misses with them against 177 and 13 without
-# (trial T2 of runs/runs.rst); that repair is off now. The flow's antenna
-# repair at global route and the ECO's gate diodes add those that the
-# routes still need.
+# (antenna_macro_N). check_antennas sees a macro only through its LEF, while
+# the wire inside an SRAM from its pin to its gates counts towards the ratio
+# as well, so a route that check_antennas passes can break the ratio in the
+# GDS (make antenna-gds measures it there). The hook then repairs the nets
+# that the diodes load, since OpenSTA counts each diode as fanout and the
+# write mask and BIST data nets go over their slew limit with them. The
+# flow's antenna repair at global route and the ECO's gate diodes add those
+# that the routes still need.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 
 # Thirty rounds left 11 overflows at the south-east corner of the west comb

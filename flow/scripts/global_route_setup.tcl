@@ -27,14 +27,13 @@ set_global_routing_layer_adjustment Metal5 0.05
 # ----------------------------------------------------------------------------
 # An sg13g2_antennanp stands beside every input pin of every macro, clock
 # and tied pins included, and beside every gate that a macro output drives,
-# ahead of routing. check_antennas sees a macro only through its LEF, and the
-# wire inside an SRAM from its pin to its gates takes up to 41% of the
-# limit, so a route that check_antennas passes can still break the rule in
-# the GDS: with a driver counted only from the metal that joins it (make
-# antenna-gds), the layout of commit 8fe6668 measured 229 against 200 on
-# Metal3 at g_coef[0] A_ADDR[5], and 225 and 223 on two more. Repair
-# after routing places diodes only where check_antennas finds a fault, and
-# a new route moves such faults to other nets, so every pin gets its own.
+# ahead of routing. check_antennas sees a macro only through its LEF, while
+# the wire inside an SRAM from its pin to its gates counts towards the ratio
+# as well, so a route that check_antennas passes can still break the rule
+# in the GDS, where make antenna-gds measures it with a driver counted only
+# from the metal that joins it. Repair after routing places diodes only
+# where check_antennas finds a fault, and each new route puts such faults on
+# other nets, so every pin gets a diode of its own.
 #
 # Each diode takes the free site nearest its pin, the row just outside the
 # macro's halo first, and is locked there while the cells that it covers
