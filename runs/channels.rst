@@ -1,6 +1,6 @@
 .. ============================================================================
 .. channels.rst
-.. Macro channels and pin diodes, R23 and R38
+.. Macro channels and pin diodes, R23, R38 and R46
 .. ============================================================================
 
 =========================================
@@ -234,7 +234,62 @@ horizontal tracks are used, 217 of them by nets that neither touch the
 facing macros nor serve their read and BIST cells, so most of its load
 belongs to cells that need no pin there.
 
-6 Checks and limits
+6 Run R46, with diodes at the macro pins again
+==============================================
+
+From commit 6d86e83 the global-route hook places a diode beside every
+macro input and every gate that a macro output drives, and locks it at
+the free site nearest its pin (Norma-ASRC flow runs, section 2.51). The
+script (commit a7722ea) was run on R46's final database with the slow
+SPEF that R46's sign-off step extracted from it, one thread:
+
+::
+
+   make channel-report NUM_CORES=1 \
+       ODB=<R46 build>/flow/results/ihp-sg13g2/norma_asrc/base/6_final.odb \
+       CHANNEL_SPEF=<R46 build>/signoff/full/parasitics/slow_1p08V_125C.spef
+
+Its output, without the per-pin rows of the DOUT table, is kept in
+``runs/channels/r46.txt``.
+
+.. table:: Horizontal tracks at the worst cut and cells by region, R38 and R46
+
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+   Region         H free    H free    Nets   Nets   Diodes  Diodes  Cells  Cells
+                  R38 (%)   R46 (%)   leave  leave  R38     R46     R38    R46
+                                      R38    R46
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+   EB0-EB2        64.3      64.5      162    169    36      746     1,521  2,247
+   EB4-EB6        38.5      27.5      280    273    47      735     1,869  2,708
+   CF0-CF1        23.6      22.3      323    320    33      732     1,612  2,285
+   West mouth     89.9      90.0      488    561    24      43      530    719
+   EB1-EB3        52.1      49.4      193    197    16      743     1,626  2,387
+   EB5-EB7        42.9      44.4      239    223    26      722     1,710  2,374
+   CF2-CF3        33.0      28.3      270    271    17      715     1,471  2,245
+   East mouth     85.5      87.2      727    658    15      9       1,148  1,003
+   ============== ========= ========= ====== ====== ======= ======= ====== ======
+
+Every channel of R46 keeps at least 22.3% of its horizontal tracks free at
+its worst cut (CF0-CF1), above the 20% that would call for a wider
+channel, but CF0-CF1 is within 2.3 points of it, and its Metal3 alone
+keeps 14.3% (EB4-EB6: 19.5%). EB4-EB6 lost 11.0 points against R38 and
+CF2-CF3 4.7. Each channel now holds 706 to 711 of the hook's diodes and
+2,245 to 2,708 cells.
+
+Of the 4,967 macro-pin diodes, 151 stand on a net without a macro pin,
+where repair put a buffer between pin and diode. 830 of the 832 connected
+DOUT nets carry one; no DOUT net is over its 64 fF with or without the
+diodes, and the largest diode share of a net's load is 19.5%. In the
+script's copy of the database, check_antennas found 0 pin violations with
+the diodes and 38 without them, on 32 nets, nearly all A_DIN pins of the
+coefficient banks and elastic buffers, which carry 48 of the diodes. The
+other diodes add margin that check_antennas does not count but the GDS
+does: the own check ``make antenna-gds`` on R46's ``7_final.gds`` found no
+gate over 220 and two gates at 200.7 on Metal3, at (776.33, 1966.32) and
+(776.59, 1968.05) um, inside the EB4-EB6 channel (Norma-ASRC flow runs,
+section 2.51).
+
+7 Checks and limits
 ===================
 
 The script stops with an error on a database without placed macros (R15's
@@ -243,5 +298,5 @@ floorplan with its macros deleted gave FLW-0970), on a box in
 gave FLW-0973), and on a database without routed nets, a region without a
 usable track, cell or leaving net, or no diode of the expected name. The
 following were not checked: the via use of the tracks, the global router's
-own capacity map of R23, a flow run with a wider channel or with cells moved
-out, and the antenna result of the stricter GDS deck.
+own capacity map of R23, and a flow run with a wider channel or with cells
+moved out. The GDS antenna check was run on R46 alone.
