@@ -108,7 +108,7 @@ port's driver into every arc of that clock, while the tool that reads the
 model adds its own drivers. Each input is instead given the transition that
 the board's driver of the mode SDC (a 16 mA output pad) produces at its pin
 in flat timing, because the arcs are scalars and an input pad's delay grows
-with a slow edge. On run R44 these edges are 0.52 ns rising and 0.71 ns
+with a slow edge. On run R47 these edges are 0.52 ns rising and 0.71 ns
 falling at the slow corner. The transitions are given in the pad library's
 10 to 90% thresholds, which the models also declare.
 
@@ -155,10 +155,10 @@ Note the following limits of the models:
   They are no functional path, and the clocks are asynchronous to each other.
 - Each clock-to-output arc has one value for each output edge, the latest.
   The earliest clock-to-output is therefore up to 37 ps later than in flat
-  timing (``pkt_ready`` at the slow corner on R44), which is optimistic for a hold check at the receiver.
+  timing (``pkt_ready`` at the slow corner on R47), which is optimistic for a hold check at the receiver.
 - The supply ports are ordinary input pins in the models, without
   ``pg_pin`` groups. The models hold no power data.
-- The models' area, 6,039,902 um2 on R44, is the sum that
+- The models' area, 6,039,445 um2 on R47, is the sum that
   ``write_timing_model`` forms from the cells, not the die's
   9,725,042 um2. The abstract gives the outline.
 - Only the functional mode is modelled. BIST and scan shift are timed on
@@ -225,5 +225,10 @@ views of release 1.2 come from run R44 (``make views VIEWS_THREADS=1`` at
 commit 24b4a8c, during its sign-off step, once sign-off's parasitics were
 written): 0.0373 ns, the GDS top cell with seal ring, fill and 72 bond
 pads, the abstract with 44 pins on 72 of 72 bond pads, and the netlist of
-61,740 instances linked. Each timing model is written by an
+61,740 instances linked. The views of release 1.3 come from run R47
+(``make views VIEWS_THREADS=1`` at commit a7722ea after its sign-off
+step, beside its own checks): 0.0373 ns, the GDS top cell with seal ring,
+fill and 72 bond pads, the abstract with 44 pins on 72 of 72 bond pads,
+and the netlist of 67,076 instances linked, which holds the 5,450 antenna
+diodes. Each timing model is written by an
 OpenROAD process that loads its own corner alone.

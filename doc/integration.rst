@@ -15,15 +15,14 @@ ring and a seal ring. It converts up to eight AES67 or SMPTE ST 2110-30
 streams from a network FPGA into eight TDM8 lines locked to the house bit
 clock and frame sync. The core runs at 120 MHz from its own clock pad and
 holds 14 SRAM macros and about 41,000 standard cells besides buffers and tie
-cells (runs R31, R34, R37, R38 and R44) in one flat level, ``norma_asrc``.
+cells (runs R31, R34, R37, R38, R44 and R47) in one flat level, ``norma_asrc``.
 Function, ports and registers are given in the chip
 specification (Norma-ASRC chip specification) and the interface specification
 (Norma-ASRC interface specification).
 
 The design is not signed off. Section 10 lists what is open. The figures
-are those of run R44, which is release 1.2: one ``make signoff`` from an
-empty build folder at commit 89c189b, whose sign-off step was run again at
-commit 24b4a8c with every stage unchanged (section 10).
+are those of run R47, which is release 1.3: one ``make signoff`` from an
+empty build folder at commit a7722ea (section 10).
 
 2 Pads and supplies
 ===================
@@ -58,7 +57,7 @@ one core VDD and one core VSS pad. The pads of each side are listed below.
 The centre of every pad cell is listed in the pinout (Norma-ASRC pinout,
 section 4). The script that writes it (``make pinout``) gave the same
 file, byte for byte, from the floorplan and from the final database of run
-R38, and from the final database of run R44.
+R38, and from the final databases of runs R44 and R47.
 
 2.2 Pad cells
 -------------
@@ -101,8 +100,8 @@ Liberty views give the voltages.
 The core ring and the grid straps are on TopMetal1 and TopMetal2. The
 specification's static drop limit, 1.6% of 1.20 V at full load (19.2 mV on
 each rail), is spent on the die from the supply pads inward, so any package
-and board drop adds to it. On run R44 the sign-off IR check read 0.58% at
-its workload (34.9 mW), and the own check at 1.25 times full load (64.6 mW)
+and board drop adds to it. On run R47 the sign-off IR check read 0.58% at
+its workload (35.0 mW), and the own check at 1.25 times full load (64.8 mW)
 read 1.12% on VDD and 0.63% on VSS. The
 specification gives no order or ramp for the two supplies.
 
@@ -329,9 +328,10 @@ The bits of BIST_RESULT are assigned to the macros as listed below.
    13    output buffer
    ===== ======================================
 
-The BIST run on the final netlist of run R44 passed on all 14 macros, and
-a fault planted in coefficient bank 2 or elastic buffer 5 failed that macro
-alone (BIST_RESULT 0x0400 and 0x0020), as on run R38.
+The BIST run on the final netlist of run R47 passed on all 14 macros. On
+the final netlist of run R44 a fault planted in coefficient bank 2 or
+elastic buffer 5 failed that macro alone (BIST_RESULT 0x0400 and 0x0020),
+as on run R38.
 
 7 Scan
 ======
@@ -392,7 +392,9 @@ below.
 
 The 8 chains hold 9,367 flops and 10 lockup latches. The shift check of
 run R44 (``make scan-chains``) shifted a pattern through every chain on the
-final netlist and measured exactly these lengths.
+final netlist and measured exactly these lengths, and so did that of run
+R47, whose ``scan_chains.json`` gives the same pads, lengths and lockup
+counts.
 The SRAM macros are in no chain and are tested by the BIST alone.
 
 The project defines timing for shift only. Capture, with ``test_mode`` high
@@ -448,18 +450,20 @@ come with them.
 10 Open items
 =============
 
-The design is not signed off. Release 1.2 is run R44, one
-``make signoff`` from an empty build folder at commit 89c189b (Norma-ASRC
-flow runs, section 2.49). Its first sign-off step failed only on a row of
-the pending list under which nothing failed any more; commit 24b4a8c
-removed the row, and ``make signoff`` at 24b4a8c in the same checkout
-found every stage unchanged and ran the sign-off step again. Setup
-(+0.211 ns) and hold (+0.0098 ns) in every mode and corner, every
+The design is not signed off. Release 1.3 is run R47, one
+``make signoff`` from an empty build folder at commit a7722ea (Norma-ASRC
+flow runs, section 2.52), which gave run R46's netlist and DEF again. Against
+release 1.2 (run R44) its flow places an antenna diode beside every macro
+input and every gate that a macro output drives before global route. Setup
+(+0.221 ns) and hold (+0.0166 ns) in every mode and corner, every
 electrical item with fanout, antenna, DRC, LVS, every clock item, IR drop
-and power pass on R44. Its verdict is SIGNOFF OPEN on the one item below,
-which the file signoff/pending carries too.
+and power pass on R47, and the own check of the GDS's antenna ratios with
+the macros' own metal and gates found no gate over 220 and two at 200.7
+on Metal3, which the allowance of 220 for that check lets stand. Its
+verdict is SIGNOFF OPEN on the one item below, which the file
+signoff/pending carries too.
 
-.. table:: Open items, run R44
+.. table:: Open items, run R47
 
    ============ ==========================================================================================
    Item         Figure and cause

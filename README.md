@@ -11,7 +11,7 @@ macros and about 41,000 standard cells besides buffers and tie cells in a
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture was drawn by `make layout-image` from run R44's final database
+The picture was drawn by `make layout-image` from run R47's final database
 (`6_final.odb` of the variant `base`). Standard cells are coloured by their
 unit under `u_core`, and fill, decap and antenna cells are hidden.
 Synthesis flattened the core, so a cell without a hierarchical name takes
@@ -25,9 +25,27 @@ the tree, with the gates still under the pad.
 
 ## State of the design
 
-The design is not signed off. The last release is 1.2 (commit 24b4a8c,
-run R44, SIGNOFF OPEN on the `tool:` row of the top layer alone, as
-release 1.1). Against release 1.1 (commit 527c724, run R38) it holds:
+The design is not signed off. The last release is 1.3 (commit a01ef4b,
+run R47, SIGNOFF OPEN on the `tool:` row of the top layer alone, as
+releases 1.1 and 1.2). Against release 1.2 (commit 24b4a8c, run R44) it
+holds:
+
+- an `sg13g2_antennanp` beside every input pin of the 14 SRAM macros,
+  clock and tied pins included, and beside every gate on a net that a
+  macro output drives, placed by the global-route setup hook at the free
+  site nearest its pin and locked while the other cells are legalized,
+  then design repair of the nets that the diodes load and a second diode
+  for each pin that repair parted from its own (`flow/config.mk`, section
+  Global route). check_antennas sees a macro only through its LEF, and
+  the SRAM's own wire counts towards the ratio in the GDS;
+- the own check `make antenna-gds`, which measures the antenna ratios of
+  the sealed GDS with the macros' own metal and gates, a diode or driver
+  counted only from the metal layer that joins it (Norma-ASRC
+  verification, section 9.9);
+- the arrival jitter figures of the interface specification (section
+  2.3), min(64 - D - 4, D - N - 2) / 2 samples, which hold after a start.
+
+Release 1.2 held, against release 1.1 (commit 527c724, run R38):
 
 - four RTL mends after the freeze, each with a bench test that fails on
   release 1.1 (chip specification, section 14.1, and Norma-ASRC
@@ -47,77 +65,80 @@ release 1.1). Against release 1.1 (commit 527c724, run R38) it holds:
   (chip specification, section 15.1), with fill cells alone after routing;
 - the ECO's repair rounds count a driver over its fanout limit, antenna
   diodes aside, as a miss and split its loads into groups of at most the
-  limit behind buffers at the groups' centres (commit 89c189b). Run R42,
-  without it, left `wire4060/X` driving 26 BIST data pins of elastic
-  buffer 3 (at most 8).
+  limit behind buffers at the groups' centres.
 
-Run R44 is `make signoff NUM_CORES=14` in a clean clone of commit 89c189b
-with an empty build folder (01:29 to 06:13 on 28 December; its sign-off
-step ran from 04:28 to 05:44). Its first sign-off step failed only because the pending
-list still held the fanout row, under which nothing failed any more.
-Commit 24b4a8c removed the row, and `make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record` in the same checkout, brought to 24b4a8c, found
-every stage unchanged and ran the sign-off step and the own checks. The
-record was renewed because the new layout moves the recorded setup and
-hold slack by more than the record item's 2% (Norma-ASRC flow runs,
-section 2.49). Its verdict:
+Run R47 is `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean
+clone of commit a7722ea with an empty build folder (14:37 to 19:53 on
+29 December). Its stages gave again the databases of run R46, the same
+flow at commit 6d86e83: the flow logs' SHA-1 of each stage's database up to
+detailed route are equal, and so are the final netlist and DEF, byte for
+byte; the sealed GDS differs in 2,466 of its bytes, the first of them the
+header's date fields (Norma-ASRC flow runs, section 2.52). The record was
+renewed with
+`--record`, since R46's sign-off step had failed the record item on
+R44's figures alone: the diodes raise the cell area by 2.3% and the wire
+length by 2.1%, more than the item's 2%, and the excepted endpoints by 8
+(Norma-ASRC flow runs, section 2.51). R47's verdict:
 
     SIGNOFF OPEN norma_asrc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-No run started and ended at 24b4a8c, and no `make signoff` from an empty
-build folder at 24b4a8c or later was run. The flow inputs of 24b4a8c are
-those of 89c189b, and the commits after 24b4a8c change documents, run
-records, `runs/signoff.csv` (R44's record) and the layout picture, which
-no stage reads.
+Release 1.3 is named at commit a01ef4b, which adds to a7722ea documents,
+R47's record (`runs/signoff.csv`), the layout picture and R47 in the
+reason text of the pending row. No flow stage reads them, and the
+sign-off command reads the pending row's key, which is unchanged.
 
 ## Targets and results
 
-Each target is listed below against run R44 (release 1.2), from its
+Each target is listed below against run R47 (release 1.3), from its
 sign-off run and its own checks. Power is taken at the typical corner with
-sign-off's extracted SPEF. Release 1.1's figures (run R38) are in
-Norma-ASRC flow runs, section 2.39, and R42's in section 2.47.
+sign-off's extracted SPEF. Release 1.2's figures (run R44) are in
+Norma-ASRC flow runs, section 2.49, release 1.1's (run R38) in section
+2.39, and R46's, which R47 rebuilt, in section 2.51.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R44 | met |
-| Converted channels | 64 | 64 | sign-off `bench`, R44 | met |
-| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R44 | met |
-| Cells | at most 60,000 | 41,245, buffers and ties aside | sign-off `size`, R44 | met |
-| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R44 | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R44 | met |
-| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R44 | met |
-| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R44 | met |
-| Utilization at the floorplan | 53% within 1.5 points | 54.499% (987,696 um2 of cells) | `check-floorplan-final`, R44 | met |
-| Setup, every mode, slow corner | at least 0 | +0.211 ns | sign-off `slack`, R44 | met |
-| Hold, every mode and corner | at least 0 | +0.010 ns (func and shift, fast corner) | sign-off `slack`, R44 | met |
-| Slew and capacitance | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R44 | met |
-| Fanout | at most 8 | largest 8 | sign-off `electrical`, R44 | met |
-| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.231 ns; 0.929 ns | sign-off `clocks`, R44 | met |
-| Clock slew, typical corner | at most 150 ps | none of 9,377 pins over, worst 93 ps | sign-off `clocks`, R44 | met |
-| Static IR drop, sign-off | 1.6% at its workload | 0.58% at 34.9 mW | sign-off `ir`, R44 | met |
-| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 1.12%, VSS 0.63% at 64.6 mW | `make ir-drop`, R44 | met |
-| Idle cell power | at most 15% of full load | 10.1% of 46.1 mW | `make power`, R44 | met |
-| Partial cell power | at most 40% of full load | 36.2% | `make power`, R44 | met |
-| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R44 | met |
-| Flops behind clock gates | at least 95% | 96.9% (9,078 of 9,367 flops) | `make check-gating-final`, R44 | met |
-| Scan shift | every chain its length | 9,367 flops in 8 chains of 296 to 1,462 | `make scan-chains`, R44 | met |
-| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R44 | met |
-| Memory BIST on the final netlist | every macro passes | 14 of 14, BIST_RESULT 0x0000; a planted fault in `g_ebuf[5]` or `g_coef[2]` failed that macro alone | `make bist-netlist`, R44 | met |
-| Signal layers | Metal1 to Metal5, ports on their bond pads | sign-off's `top_layer` row open (`tool:`), 40 port pins on their bond pads; the own check finds no signal shape above Metal5 outside the pads | sign-off `routing`, `make top-layer`, R44 | met by the own check |
-| Antenna | clean | no net over its ratio | sign-off `antenna`, R44 | met |
-| LVS | clean | 26 of 26, with the 29,755 decap cells | sign-off `lvs`, R44 | met |
-| DRC | clean, no waiver | passed, with density | sign-off `drc`, R44 | met |
+| Frame deadline (`bench_frame_cycles`) | at most 2,200 cycles | 2,070 | sign-off `bench`, R47 | met |
+| Converted channels | 64 | 64 | sign-off `bench`, R47 | met |
+| Gate-level bench | every run passes | 24 of 24 items | sign-off `gatesim`, R47 | met |
+| Cells | at most 60,000 | 41,245, buffers and ties aside | sign-off `size`, R47 | met |
+| Mutants caught | 85% overall, 70% control | 86.7%, 75.0% | sign-off `mutants`, R47 | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.2% | sign-off `coverage`, R47 | met |
+| RTL match and equivalence | every register paired | passed | sign-off `rtl`, `equiv`, R47 | met |
+| Die area | at most 9,725,043 um2 | 9,725,042 um2 | sign-off `goals`, R47 | met |
+| Utilization at the floorplan | 53% within 1.5 points | 54.499% (987,696 um2 of cells) | `check-floorplan-final`, R47 | met |
+| Setup, every mode, slow corner | at least 0 | +0.221 ns | sign-off `slack`, R47 | met |
+| Hold, every mode and corner | at least 0 | +0.017 ns (func, bist and shift, fast corner) | sign-off `slack`, R47 | met |
+| Slew and capacitance | Liberty and SDC limits | no miss in any mode or corner | sign-off `electrical`, R47 | met |
+| Fanout | at most 8 | largest 8 | sign-off `electrical`, R47 | met |
+| Port skew | 0.5 ns pkt_clk, 1.2 ns shift core_clk | 0.244 ns; 0.921 ns | sign-off `clocks`, R47 | met |
+| Clock slew, typical corner | at most 150 ps | none of 9,377 pins over, worst 95 ps | sign-off `clocks`, R47 | met |
+| Static IR drop, sign-off | 1.6% at its workload | 0.58% at 35.0 mW | sign-off `ir`, R47 | met |
+| Static IR drop at 1.25 times full load | at most 2% per rail | VDD 1.12%, VSS 0.63% at 64.8 mW | `make ir-drop`, R47 | met |
+| Idle cell power | at most 15% of full load | 10.1% of 46.2 mW | `make power`, R47 | met |
+| Partial cell power | at most 40% of full load | 36.2% | `make power`, R47 | met |
+| No SRAM enabled without an access | none | 0 misses over 3 runs and 14 macros, RTL and netlist | `make sram-enables`, R47 | met |
+| Flops behind clock gates | at least 95% | 96.9% (9,078 of 9,367 flops) | `make check-gating-final`, R47 | met |
+| Scan shift | every chain its length | 9,367 flops in 8 chains of 296 to 1,462 | `make scan-chains`, R47 | met |
+| No control output unknown after reset | four-state simulation | 19 output bits known | `make xcheck`, R47 | met |
+| Memory BIST on the final netlist | every macro passes | 14 of 14, BIST_RESULT 0x0000 (R47); a planted fault in `g_ebuf[5]` or `g_coef[2]` failed that macro alone (R44) | `make bist-netlist`, R47 and R44 | met |
+| Signal layers | Metal1 to Metal5, ports on their bond pads | sign-off's `top_layer` row open (`tool:`), 40 port pins on their bond pads; the own check finds no signal shape above Metal5 outside the pads | sign-off `routing`, `make top-layer`, R47 | met by the own check |
+| Antenna | clean | no net over its ratio in the database; in the GDS, macros included, no gate over 220 and 2 gates at 200.7 on Metal3, which the 220 allowance lets stand | sign-off `antenna`, `make antenna-gds`, R47 | met, 2 gates under the allowance |
+| LVS | clean | 26 of 26, with the 29,735 decap cells | sign-off `lvs`, R47 | met |
+| DRC | clean, no waiver | passed, with density | sign-off `drc`, R47 | met |
 
 ## What is closed and what is open
 
-Closed on R44's sign-off run: setup and hold in every mode and corner,
+Closed on R47's sign-off run: setup and hold in every mode and corner,
 with the BIST reads timed from their BIST clock pins; slew, capacitance
 and fanout; antenna; DRC with the density windows and LVS, both with the
 decap; every clock item; the RTL match and equivalence; the constrained,
 crossings and exceptions items; IR drop and power; the bench, gate-level
 bench, coverage and mutants with the four mends; the lock. `make signoff`
-ended with "10 passed, 0 failed": the sign-off step, whose OPEN verdict
-exits 0 but is no sign-off, and the nine own checks on the final database.
+ended with "11 passed, 0 failed": the sign-off step, whose OPEN verdict
+exits 0 but is no sign-off, and the ten own checks on the final results,
+among them the antenna ratios of the GDS with the macros' own metal and
+gates (`make antenna-gds`), which sign-off's antenna item, reading the
+database, does not see.
 
 Open, in `signoff/pending` with its figure and cause:
 
@@ -126,8 +147,8 @@ Open, in `signoff/pending` with its figure and cause:
   exempt a bond pad, so the row is a `tool:` row, and the own check
   `make top-layer` stands in for it (no signal shape above Metal5 outside
   the pads). It was tried again with signoff 1.6d in the runs of R34, R36,
-  R37, R38, R41, R42 and R44 and on R37's, R38's and R41's final databases
-  alone. While it stands, the verdict is at best SIGNOFF OPEN and the
+  R37, R38, R41, R42, R44, R46 and R47 and on R37's, R38's and R41's final
+  databases alone. While it stands, the verdict is at best SIGNOFF OPEN and the
   design is not signed off.
 
 Weaknesses found in the runs and probes, beside the open rows:
@@ -210,21 +231,41 @@ Weaknesses found in the runs and probes, beside the open rows:
   fixed. `hold_delay_cells` stands in for it there (R37), and its threshold
   of 0.01 ns is the only margin between the ECO's extraction and sign-off,
   which read R36's miss within 1 ps of each other;
-- R44's worst hold is +0.0098 ns at the fast corner (R42: +0.016 ns,
-  release 1.1: +0.041 ns), under the ECO's 0.05 ns repair margin: its last
-  hold repair reached the margin on the estimate, and the routes after it
-  took it back (the ECO's own extraction read +0.010 ns too);
+- R47's worst hold is +0.017 ns at the fast corner (R44: +0.0098 ns,
+  release 1.1: +0.041 ns), under the ECO's 0.05 ns repair margin: the
+  ECO's own extraction read +0.027 ns after its last repair round and
+  +0.017 ns after the gate diode pass that followed (R46, the same
+  layout);
 - the ECO's fanout split orders a net's loads along the longer side of
   their bounding box and cuts them into equal groups, which suits a row of
   macro pins (R44's one split net) but may give loose groups on a net
   whose loads spread in both directions; no such net has come up;
-- release 1.2's verdict comes from a sign-off step at 24b4a8c on stages
-  built at 89c189b with the same flow inputs; no `make signoff` from an
-  empty build folder was run at 24b4a8c;
-- `make channel-report` stops with FLW-0980 after its tables on a
-  database without pre-route macro-pin diodes, which the flow no longer
-  places, so on R38 its diode section did not run (Norma-ASRC macro
-  channels and pin diodes, section 5);
+- the GDS antenna check relies on the sign-off command's closing notes
+  for ihp-sg13g2, which let a ratio up to 220 stand in its copy of the
+  kit's deck: R47's GDS has two gates at 200.7 on Metal3, over the LEF's
+  200, at (776.33, 1966.32) and (776.59, 1968.05) um in the EB4-EB6
+  channel. The check names a gate by its place, not by instance or net,
+  and took 45 minutes on R46's GDS with four threads (on R47's, 41 minutes with 14 threads);
+- the macro-pin diodes take channel tracks: with them CF0-CF1 keeps 22.3%
+  of its horizontal tracks free at the worst cut, 2.3 points above the 20%
+  that would call for a wider channel, and EB4-EB6 27.5% against R38's
+  38.5%. check_antennas needs 48 of the 4,967 diodes on R46's routes; the
+  others are margin for the GDS and for other routes (Norma-ASRC macro
+  channels and pin diodes, section 6);
+- the hook places one diode for each pin, so a net into several macro
+  pins carries several diodes, and repair then puts buffers between some
+  pins and their diodes (151 of 4,967 diodes stand on a net without a
+  macro pin on R46), and the hook's second pass gives each such pin
+  another diode within 20 um;
+- OpenSTA counts the hook's diodes as fanout, so its design repair added
+  376 cells on R46 (185 fanout misses in a trial of the hook on R46's
+  tree stage database), and the ECO's legalization moved
+  224 cells by more than 50 um, the farthest 107.3 um, 168 of them in the
+  CF0-CF1 and EB4-EB6 channels (R46), where the cause was not looked into;
+- with the diodes, R46's timing audit lists the A pins of 21 diodes as
+  timed endpoints at the slow corner, and its endpoint counts differ from
+  R44's by 4 timed and 8 excepted; R44's lists were not kept, so the pins
+  behind the difference were not traced;
 - trial S1b's own timing script read the tree stage with ideal clocks
   (+0.02 ns), where the flow's report with the built tree read -1.42 ns
   (section 2.32).
@@ -241,6 +282,7 @@ is.
 | 1.0 | 8133fa4 | R15 | SIGNOFF FAIL: 24 passed; failed: drc; open: routing, slack, clocks, electrical | routing (top layer, tool), slack, clocks, electrical |
 | 1.1 | 527c724 | R38 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
 | 1.2 | 24b4a8c | R44 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
+| 1.3 | a01ef4b | R47 | SIGNOFF OPEN: 28 passed; open: routing | routing (top layer, tool) |
 
 Release 1.0's figures come from run R15 and one
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on commit a717d97, whose
@@ -290,9 +332,10 @@ the flow through placement with the floorplan and scan checks, and
 reStructuredText document under `doc/` and `runs/` parses with docutils
 without a warning), and prints the count of passed and failed steps. From a
 clean clone of commit 4d9cba7 under `env -i` (no environment, no HOME) with
-`NUM_CORES=8` it passed 5 of 5 steps in 19 minutes, and at commit 89c189b
-with `NUM_CORES=1` in 40 minutes at the lowest priority, beside run R44's
-first stages.
+`NUM_CORES=8` it passed 5 of 5 steps in 19 minutes, and at commit 36b99c8,
+the first with the macro-pin diodes, with `NUM_CORES=1` in 33 minutes at
+the lowest priority, beside run R47; at commit a01ef4b (release 1.3)
+with `NUM_CORES=8` it passed 5 of 5 steps in 15 minutes.
 Earlier CI runs are listed in Norma-ASRC flow runs, section 4.
 
 Other targets:
@@ -306,7 +349,9 @@ Other targets:
 | `make finish` | the ECO on the routed database (extraction, repair with the fanout split, reroute and gate diodes), the final report and the streamed GDS (`6_final.gds`) |
 | `make final` | the GDS with seal ring, metal fill and Activ fill (`7_final.gds`) |
 | `make signoff` | every stage whose inputs changed, then `signoff` and the project's own checks |
-| `make own-checks` | the project's own checks on the final results: `check-gating-final`, `check-floorplan-final`, `power`, `ir-drop`, `sram-enables`, `xcheck`, `bist-netlist`, `scan-chains`, `top-layer` |
+| `make own-checks` | the project's own checks on the final results: `check-gating-final`, `check-floorplan-final`, `power`, `ir-drop`, `sram-enables`, `xcheck`, `bist-netlist`, `scan-chains`, `top-layer`, `antenna-gds` |
+| `make antenna-gds` | the antenna ratios of `7_final.gds` with the macros' own metal and gates, in a run-time copy of the kit's antenna deck that counts a diode or driver only from the layer that joins it |
+| `make antenna-gds-cases` | the same check on five planted gates, where it must fail three |
 | `make views` | the hand-off views in `build/views` after `make signoff`, each read back |
 | `make pinout` | `doc/pinout.csv` from the floorplan |
 | `make cell-count` | synthesis for LANES 2 and 3 and the cell counts |
