@@ -74,9 +74,8 @@ flow at commit 6d86e83: the flow logs' SHA-1 of each stage's database up to
 detailed route are equal, and so are the final netlist and DEF, byte for
 byte; the sealed GDS differs in 2,466 of its bytes, the first of them the
 header's date fields (Norma-ASRC flow runs, section 2.52). The record was
-renewed with
-`--record`, since R46's sign-off step had failed the record item on
-R44's figures alone: the diodes raise the cell area by 2.3% and the wire
+renewed with `--record`, since R46's sign-off step had failed the record
+item on R44's figures alone: the diodes raise the cell area by 2.3% and the wire
 length by 2.1%, more than the item's 2%, and the excepted endpoints by 8
 (Norma-ASRC flow runs, section 2.51). R47's verdict:
 
